@@ -129,28 +129,32 @@ budget up to 73% leave the tile what it needs.
 ================================ =============================================== ============= ===============
 Tile ports                       Slice path (pipeline edge)                      Slice needs   Budget
 ================================ =============================================== ============= ===============
-``bank_valid``, ``bank_table``,  broadcast register (G + 2), about 530 um,       510 ps (76%)  input 80%,
-``bank_req``                     the bank's 9:1 multiplexer                                    538 ps
+``bank_valid``, ``bank_table``,  bank transport register (G + 4), after the      435 ps (65%)  input 80%,
+``bank_req``                     bank's 9:1 multiplexer, about 450 um                          538 ps
 ``key_valid``, ``key_data``      transport register (edge 1), about halfway to   365 ps (54%)  input 65%,
                                  the tile, about 380 um                                        437 ps
 ``req_pop``                      allocator issue register (G), just north of     415 ps (62%)  input 70%,
                                  the sensor, about 450 um                                      470 ps
-``cfg_*`` inputs                 table engine's command bus, about 450 um,       430 ps (64%)  input 70%,
-                                 shared by all eight tiles                                     470 ps
+``cfg_*`` inputs                 configuration bus register after the table      430 ps (64%)  input 70%,
+                                 engine, about 450 um, shared by all eight tiles               470 ps
 ``rst_core_n``                   distribution register, fanned out to all tiles  430 ps (64%)  input 70%,
                                                                                                470 ps
 ``req_push_*``                   allocator push record (edge 7), about 450 um    345 ps (51%)  output 65%,
                                                                                                437 ps
-``req_data``                     broadcast register (G + 2), about 450 um        345 ps (51%)  output 65%
+``req_data``                     launch transport register (G + 2), about 450 um 345 ps (51%)  output 65%
 ``res_*``                        result transport 1 (edge 18), about 450 um      345 ps (51%)  output 65%
-``cfg_rdata``, ``cfg_init_done`` table engine's read multiplexer, or the AND of  385 ps (57%)  output 65%
-                                 all tiles into ``banks_cleared``
+``cfg_rdata``, ``cfg_init_done`` read gather register, or the tile's own clear   345 ps (51%)  output 65%
+                                 flag register before the AND into
+                                 ``banks_cleared``
 ``scan_*`` and every port        test clock                                                    30% of 10 ns
 (shift)
 ================================ =============================================== ============= ===============
 
-The request crossbar is the tight side. At 80% its inputs leave the tile
-134 ps, 34 ps more than it needs, and the slice 28 ps over its estimate.
+The request crossbar was the tight side while the broadcast register drove
+the multiplexer and the tile pin in one cycle. With the bank transport
+register after the multiplexer (G + 4), the slice's part is a register and a
+wire of at most about 450 um, so the 80% budget leaves the tile 134 ps, 34 ps
+more than it needs, and the slice about 100 ps over its estimate.
 With ideal clocks, the first synthesized tile meets this budget with 63 ps to
 spare (``bank_table`` to the bank input register). The lower budgets for the
 key and command inputs let the tile place those wide input registers a little

@@ -124,7 +124,7 @@ Changes to the plan
 ===================
 
 The credit scheme of R2-2 changes the architecture in three places, and was
-reviewed in the same way.
+reviewed in the same way. The last item comes from the placed slice.
 
 * The tile has no ``hold`` input. ``key_ready`` comes from a credit counter at
   the west edge, which counts a key from its acceptance to two edges after its
@@ -138,6 +138,19 @@ reviewed in the same way.
   used. Requirement 2 asks that a conflict hold the key and drop the lane's
   ready, and that it add only the cycles that it waits. The key is held in the
   queue, and ready falls once the conflict has lasted long enough to fill it.
+* The placed slice missed the period on four spine paths at the slow corner,
+  with a worst slack of -143 ps against a target of -34 ps. The bank's lane
+  select fans out to 330 multiplexer gates, and the multiplexer output then
+  crosses 400 to 560 um to an end tile (-112 ps). The launch register in tile 0
+  is about 430 um from the broadcast registers (-80 ps). The configuration bus
+  does not reach the far tiles in a cycle (-104 ps), and neither does the read
+  data gather nor the AND of the eight tiles' clear flags (-77 ps). We added a
+  launch transport register for each lane and a bank transport register after
+  each bank's multiplexer, with one more stage in the select, broadcast enable
+  and issue record pipelines, and one register stage each on the configuration
+  bus, in the read data gather and on the clear flags. The latency rises from
+  21 to 23 cycles, within the 24 allowed. The tile and its timing contract do
+  not change.
 
 Noted without a finding. The top is likely nearer 48,000 cells than 38,000
 once spine repeaters are counted, still far below what one sign-off level

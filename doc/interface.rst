@@ -62,7 +62,7 @@ used (see the specification).
 Results
 -------
 
-``res_valid[l]`` is high for one cycle per accepted key of lane ``l``, 21
+``res_valid[l]`` is high for one cycle per accepted key of lane ``l``, 23
 cycles after the key's acceptance plus the cycles that it waited at the
 allocator, and results leave in acceptance order within the lane. There is no
 back pressure on results. ``res_hit`` and ``res_flow_id`` are 0 when
@@ -182,13 +182,14 @@ Port                   Dir   Meaning
 ``req_push_bank[2:0]`` out   its bank
 ``req_pop``            in    issue of the lane's head by the allocator (edge ``G``)
 ``req_data[329:0]``    out   launch register (edge ``G + 1``)
-``bank_valid``         in    lookup slot for this bank, from the request crossbar
+``bank_valid``         in    lookup slot for this bank, from the request crossbar's bank
+                             transport register (edge ``G + 4``)
 ``bank_table``         in    table slot for this bank
 ``bank_req[329:0]``    in    request of the lookup slot
-``res_valid``          out   bank result (edge ``G + 9``)
+``res_valid``          out   bank result (edge ``G + 11``)
 ``res_hit``            out
 ``res_flow_id[19:0]``  out
-``cfg_load``           in    one-cycle command load from the table engine
+``cfg_load``           in    one-cycle command load from the table engine's bus register
 ``cfg_write``          in    1 write, 0 read
 ``cfg_mem[2:0]``       in    memory, as ``TABLE_ADDR.mem``
 ``cfg_row[7:0]``       in    row, or first-tier word in ``[4:0]``

@@ -266,22 +266,24 @@ Edge Register                                                    Level
 7    push record in the allocator                                slice
 8    issue (grant) registered; pop to the lane                   slice
 9    pop at the tile edge; launch register                       tile
-10   broadcast register near the middle of the slice              slice
-11   bank input register, through the request crossbar           tile
-12   filter SRAM read                                            tile
-13   three-bit test                                              tile
-14   bucket SRAM read (only on a second-tier hit)                tile
-15   bucket row registered                                       tile
-16   two 296-bit compares                                        tile
-17   result register at the tile edge                            tile
-18   result transport 1                                          slice
-19   result transport 2                                          slice
-20   result crossbar and output register at the east edge        slice
+10   launch transport register                                   slice
+11   broadcast register near the middle of the slice             slice
+12   bank transport register, through the request crossbar       slice
+13   bank input register                                         tile
+14   filter SRAM read                                            tile
+15   three-bit test                                              tile
+16   bucket SRAM read (only on a second-tier hit)                tile
+17   bucket row registered                                       tile
+18   two 296-bit compares                                        tile
+19   result register at the tile edge                            tile
+20   result transport 1                                          slice
+21   result transport 2                                          slice
+22   result crossbar and output register at the east edge        slice
 ==== =========================================================== =======
 
-For a key granted at edge ``G`` the bank input register loads at ``G + 3`` and
-the output register at ``G + 12``. A first-tier miss visits no bank. Its miss
-result is made by the result crossbar from the allocator's record at ``G + 12``.
+For a key granted at edge ``G`` the bank input register loads at ``G + 5`` and
+the output register at ``G + 14``. A first-tier miss visits no bank. Its miss
+result is made by the result crossbar from the allocator's record at ``G + 14``.
 
 Latency
 -------
@@ -291,13 +293,13 @@ Let a key be accepted in cycle ``n`` (the cycle in which ``key_valid`` and
 which it can be issued is ``A + 8``, and if it is issued at edge ``G`` its
 result is on ``res_*`` (``res_valid`` high) in cycle
 
-    ``n + 21 + w``, with ``w = G - (A + 8)``.
+    ``n + 23 + w``, with ``w = G - (A + 8)``.
 
-The latency ``L = 21`` is the same for every lane and key. ``w`` is the number
+The latency ``L = 23`` is the same for every lane and key. ``w`` is the number
 of cycles by which the key's issue came later than the earliest possible, so
 the cycles that it waited at the allocator, either at the head of its lane for
 its bank or behind an older request of the same lane that was still waiting. A
-key that waits nowhere therefore sees exactly 21 cycles, within the required
+key that waits nowhere therefore sees exactly 23 cycles, within the required
 24. Results leave in acceptance order within each lane, because each lane
 issues in order and every issued request takes the same number of cycles to the
 east edge.
@@ -334,11 +336,14 @@ register shows the request as the allocator already knows it. At each edge the
 launch register loads the entry after the queue head when the registered pop is
 set, and the head otherwise, and the queue head advances by the registered pop.
 The launch register therefore holds the request issued at ``G`` during cycle
-``G + 1`` to ``G + 2``, whether or not the lane was issued at ``G - 1``. The slice's
-broadcast register for the lane loads it at ``G + 2`` (only when a pass was
-issued, through a clock gate), and bank ``j``'s crossbar multiplexer selects
-lane ``l``'s broadcast register in that cycle by a select that the allocator
-sends down a pipeline of its own (edges ``G``, ``G + 1``, ``G + 2``).
+``G + 1`` to ``G + 2``, whether or not the lane was issued at ``G - 1``. The
+slice carries it in the lane's launch transport register at ``G + 2`` and
+into the lane's broadcast register near the middle of the slice at ``G + 3``.
+Both load only when a pass was issued, through clock gates enabled by the
+issue. Bank ``j``'s crossbar multiplexer selects lane ``l``'s broadcast
+register during cycle ``G + 3`` to ``G + 4`` by a select that the allocator
+sends down a pipeline of its own (edges ``G`` to ``G + 3``, the last stage
+beside the multiplexer).
 
 Credits and ``key_ready``
 -------------------------
@@ -359,8 +364,10 @@ credit counter for each lane at the west edge, beside the input register.
 
 The credit limit ``C`` is 12, which is also the depth of the request queue and
 of the allocator's mirror. A key is counted from its acceptance edge ``A`` to
-edge ``G + 2``. With every key issued at ``G = A + 8``, eleven keys are counted
-after each edge, so ``key_ready`` stays high at one key a cycle. Because every
+edge ``G + 2``. The credit returns from the issue and not from the result, so
+the stages between issue and result do not change the count. With every key
+issued at ``G = A + 8``, eleven keys are counted after each edge, so
+``key_ready`` stays high at one key a cycle. Because every
 queued key is counted, no queue or mirror can overflow. When a lane's head
 waits, ``key_ready`` falls once twelve keys are counted, and keys behind the
 head keep moving into the queue while it has room. A key therefore waits only
@@ -378,16 +385,18 @@ the required 0.4.
 Request crossbar and banks
 ==========================
 
-The request crossbar is a 9:1 multiplexer in front of each bank's input
-register, placed in the spine beside the tile, whose inputs are the eight
-broadcast registers and the table engine's slot. The select says lane ``l``, a
-table slot, or nothing. The bank input register holds valid, table slot and the
-330-bit request.
+The request crossbar has a 9:1 multiplexer for each bank, placed in the spine
+near the broadcast registers, whose inputs are the eight broadcast registers
+and the table engine's slot. The select says lane ``l``, a table slot, or
+nothing. The multiplexer feeds the bank's transport register (``G + 4``), which
+holds valid, table slot and the 330-bit request and drives the bank input
+register in the tile (``G + 5``). The request part of the transport register
+loads only for a lookup slot.
 
-The bank reads the filter SRAM at edge 12 at row ``block``, and registers the
-three-bit test at 13. On a hit it reads the five bucket SRAMs at 14 at row
-``bucket`` and registers the 640-bit row at 15. It compares both entries with
-the key at 16, and registers valid, hit and flow ID at its tile edge at 17.
+The bank reads the filter SRAM at edge 14 at row ``block``, and registers the
+three-bit test at 15. On a hit it reads the five bucket SRAMs at 16 at row
+``bucket`` and registers the 640-bit row at 17. It compares both entries with
+the key at 18, and registers valid, hit and flow ID at its tile edge at 19.
 The SRAMs' outputs are used only in the cycle after a read.
 
 A table slot uses the filter SRAM in the cycle in which a lookup of the same
@@ -398,9 +407,9 @@ the old word, and one granted after it sees the new word.
 Result crossbar
 ===============
 
-Each bank's result register (edge 17) passes two transport registers (18, 19).
+Each bank's result register (edge 19) passes two transport registers (20, 21).
 The allocator's issue record of each lane (valid, pass, bank) follows a
-pipeline of its own to the east edge. At edge 20 the output register of lane
+pipeline of its own to the east edge. At edge 22 the output register of lane
 ``l`` loads, when the record is valid, ``res_valid = 1`` with the hit and flow
 ID of the recorded bank for a pass, or hit 0 and flow ID 0 for a first-tier
 miss. ``res_hit`` and ``res_flow_id`` are 0 whenever ``res_valid`` is 0.
@@ -441,21 +450,30 @@ request that is still high is executed afresh once the banks are cleared.
 Table engine
 ------------
 
-The engine sends the command to the chosen tile over the configuration bus. A
-first-tier access (memory 6) needs no bank. The tile writes the 32-bit word or
-reads it one cycle later. A first-tier write changes the first-tier test from
-the edge after it, so keys accepted after the command has finished see the new
-word, and keys accepted before ``TABLE_CMD`` was written see the old one.
+The engine sends the command to the chosen tile over the configuration bus,
+which has one register stage between the engine and the tiles (``cfg_load``
+and every ``cfg_*`` data bit). The read data comes back through a gather with
+one register stage of its own before the engine's multiplexer. Each tile's
+``cfg_init_done`` is registered on its way into the AND that gives the banks'
+clear status. A first-tier access (memory 6) needs no bank. The tile writes the
+32-bit word or reads it one cycle later. A first-tier write changes the
+first-tier test from the edge after it, so keys accepted after the command has
+finished see the new word, and keys accepted before ``TABLE_CMD`` was written
+see the old one.
 
 An SRAM access (memories 0 to 5) asks the allocator for the tile's bank as the
 bank's last round-robin requester. The request is offered only while every bank
 is cleared, and the allocator ignores it in the cycle after it granted it. The
 granted slot travels down the bank's select pipeline and uses the SRAM at the
-same edge as a lookup granted in that cycle would. A write replaces the whole
+same edge as a lookup granted in that cycle would. The engine raises its
+request at the edge at which it loads ``cfg_load``, so the earliest grant is
+one edge later. The tile registers the command two edges after that load and
+the slot of a grant at ``G`` reaches the tile at ``G + 5``, so the command is
+in place at least four edges before the slot. A write replaces the whole
 word (128 bits for a bucket SRAM, 64 bits from ``TABLE_WDATA0`` and
 ``TABLE_WDATA1`` for the filter SRAM). A read returns the 32-bit part that the
 address names. The engine waits a fixed number of cycles for the read data,
-which the tile holds until its next read.
+which the tile holds until its next read. The waits count both bus stages.
 
 A command to memory 7 completes without effect and reads 0. With ``LANES``
 below 8, a command to a tile of that number or above does the same.
@@ -526,10 +544,14 @@ M7, and M8 and M9 carry power.
 Every tile pin lies on the tile's spine edge. Over a tile only M7 is free for
 the slice, and M7 is vertical, so every west-to-east wire runs in the spine on
 M2, M4 and M6. The eight 330-bit broadcast buses cross every cut of the spine.
-Each lane's broadcast register sits near the middle of the slice, so that no
-hop from it to a bank's multiplexer exceeds about 530 um, where a hop of
-745 um from an end tile would miss the period by about 65 ps at the slow
-corner.
+The broadcast registers, the bank multiplexers and their select registers
+sit together near the middle of the slice. A request takes one cycle from its
+tile to the launch transport register, one to the broadcast register, one
+through the multiplexer into the bank transport register and one from there to
+the bank, because a hop of 745 um from an end tile would miss the period by
+about 65 ps at the slow corner and even a hop of 530 um does not leave room
+for the multiplexer. The configuration bus, the read data gather and the clear
+status have one register stage each in the spine for the same reason.
 
 Tile size. The first synthesis gives the tile's cell area. The tile core is
 the cell area plus the six SRAMs (5 x 16.72 x 84 + 16.72 x 42 = 7,725 um2) at

@@ -18,16 +18,16 @@ from .bfc_model import (
 # acceptance cycle n. The push record reaches the allocator at edge A + 7 and
 # is a head in cycle A + 8 at the earliest, so its grant is registered at
 # edge G >= A + 8 (the specification calls that grant cycle g = G - 1 and
-# the arrival cycle n + 7). The output register loads at G + 12, so res_valid
-# is seen in cycle G + 13 = n + 21 + wait with wait = G - (A + 8). The credit
+# the arrival cycle n + 7). The output register loads at G + 14, so res_valid
+# is seen in cycle G + 15 = n + 23 + wait with wait = G - (A + 8). The credit
 # of an issue at G is in the return register during cycle G + 3, is
 # subtracted at edge G + 3, and key_ready computed at that edge is seen in
 # cycle G + 4.
 CREDITS = 12
-LATENCY = 21
+LATENCY = 23
 FRONT_TEST = 5
 FRONT_TO_ALLOCATOR = 7
-ISSUE_TO_RESULT = 13
+ISSUE_TO_RESULT = 15
 CREDIT_RETURN = 3
 
 

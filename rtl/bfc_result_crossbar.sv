@@ -18,8 +18,8 @@ module bfc_result_crossbar
   output logic [FLOW_BITS*LANES-1:0] res_flow_id
 );
 
-  // An issue at G is recorded from G + 1 to G + 11 and output at G + 12
-  localparam int RECORD_STAGES = 11;
+  // An issue at G is recorded from G + 1 to G + 13 and output at G + 14
+  localparam int RECORD_STAGES = 13;
   localparam int LAST          = RECORD_STAGES - 1;
 
   logic [LANES-1:0]           record_valid [RECORD_STAGES];

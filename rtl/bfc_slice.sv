@@ -84,6 +84,15 @@ module bfc_slice
   logic [127:0]                 cfg_wdata;
   logic [32*LANES-1:0]          cfg_rdata;
   logic [LANES-1:0]             cfg_init_done;
+  logic [LANES-1:0]             tile_cleared;
+
+  logic [LANES-1:0]             cfg_bus_load;
+  logic                         cfg_bus_clk;
+  logic                         cfg_bus_write;
+  logic [2:0]                   cfg_bus_mem;
+  logic [7:0]                   cfg_bus_row;
+  logic [1:0]                   cfg_bus_part;
+  logic [127:0]                 cfg_bus_wdata;
 
   logic                         command_request;
   logic                         command_ack;
@@ -123,12 +132,16 @@ module bfc_slice
   );
 
   // bank clear status
+  // Each tile's flag is registered on its own before the AND, because the
+  // flags from both ends of the spine cannot reach one register in a cycle.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
+      tile_cleared  <= '0;
       banks_cleared <= 1'b0;
     end
     else begin
-      banks_cleared <= &cfg_init_done;
+      tile_cleared  <= cfg_init_done;
+      banks_cleared <= &tile_cleared;
     end
   end
 
@@ -168,12 +181,12 @@ module bfc_slice
     .res_valid      (bank_result_valid),
     .res_hit        (bank_hit),
     .res_flow_id    (bank_flow_id),
-    .cfg_load       (cfg_load),
-    .cfg_write      (cfg_write),
-    .cfg_mem        (cfg_mem),
-    .cfg_row        (cfg_row),
-    .cfg_part       (cfg_part),
-    .cfg_wdata      (cfg_wdata),
+    .cfg_load       (cfg_bus_load),
+    .cfg_write      (cfg_bus_write),
+    .cfg_mem        (cfg_bus_mem),
+    .cfg_row        (cfg_bus_row),
+    .cfg_part       (cfg_bus_part),
+    .cfg_wdata      (cfg_bus_wdata),
     .cfg_rdata      (cfg_rdata),
     .cfg_init_done  (cfg_init_done)
   );
@@ -251,6 +264,31 @@ module bfc_slice
     .cfg_wdata         (cfg_wdata),
     .cfg_rdata         (cfg_rdata)
   );
+
+  // configuration bus stage
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      cfg_bus_load <= '0;
+    end
+    else begin
+      cfg_bus_load <= cfg_load;
+    end
+  end
+
+  bfc_clock_gate u_cfg_bus_gate (
+    .clk         (clk_core),
+    .enable      (|cfg_load),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_bus_clk)
+  );
+
+  always_ff @(posedge cfg_bus_clk) begin
+    cfg_bus_write <= cfg_write;
+    cfg_bus_mem   <= cfg_mem;
+    cfg_bus_row   <= cfg_row;
+    cfg_bus_part  <= cfg_part;
+    cfg_bus_wdata <= cfg_wdata;
+  end
 
   // fabric side
   bfc_regs u_regs (

@@ -36,10 +36,11 @@ module bfc_table_engine
 
   // Waits run from the cfg_load edge for the first tier and from the edge
   // after the grant for an SRAM. Each leaves two cycles beyond the edge at
-  // which the tile's read data reaches the gather register.
+  // which the tile's read data reaches the gather register, counting the
+  // register stage on the configuration bus and the one in the gather.
   localparam int WAIT_BITS  = 4;
-  localparam int TIER1_WAIT = 6;
-  localparam int SRAM_WAIT  = 11;
+  localparam int TIER1_WAIT = 8;
+  localparam int SRAM_WAIT  = 14;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -57,6 +58,8 @@ module bfc_table_engine
   logic [LANE_BITS-1:0]   tile;
   logic                   absent;
   logic [WAIT_BITS-1:0]   wait_count;
+  logic                   gather_clk;
+  logic [32*LANES-1:0]    staged_read_data;
   logic [31:0]            tile_read_data;
 
   // request synchronizer
@@ -171,11 +174,22 @@ module bfc_table_engine
   end
 
   // read data gather
+  bfc_clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (state == WAIT),
+    .test_enable (scan_en),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    staged_read_data <= cfg_rdata;
+  end
+
   always_ff @(posedge clk) begin
     tile_read_data <= '0;
     for (int t = 0; t < LANES; t++) begin
       if (tile == LANE_BITS'(t)) begin
-        tile_read_data <= cfg_rdata[32*t +: 32];
+        tile_read_data <= staged_read_data[32*t +: 32];
       end
     end
   end

@@ -40,7 +40,7 @@ package bfc_bench_pkg;
   localparam logic [2:0] HSIZE_WORD    = 3'b010;
 
   // pipeline
-  localparam int LATENCY      = 21;
+  localparam int LATENCY      = 23;
   localparam int CLEAR_CYCLES = 256;
 
   // bucket row of 640 bits, two entries of 320

@@ -321,7 +321,7 @@ def check_rules(tables, lanes_lookups):
             assert after.result > before.result
         for lookup in lane:
             assert lookup.issue >= lookup.accept + 8
-            assert lookup.result == lookup.issue + 13
+            assert lookup.result == lookup.issue + 15
             assert lookup.result == lookup.accept + LATENCY + lookup.wait
             assert (lookup.hit, lookup.flow_id) == tables.lookup(lookup.lane, lookup.key)
             if lookup.passed:
@@ -385,7 +385,7 @@ def test_back_to_back_passes_to_different_banks():
     assert [x.accept for x in lookups[0]] == list(range(len(banks)))
     assert [x.issue for x in lookups[0]] == [8 + i for i in range(len(banks))]
     assert [x.flow_id for x in lookups[0]] == [0x100 + bank for bank in banks]
-    assert all(x.result == x.accept + 21 for x in lookups[0])
+    assert all(x.result == x.accept + LATENCY for x in lookups[0])
 
 
 def test_key_behind_a_refused_key():
@@ -543,7 +543,7 @@ def test_table_engine_is_the_last_requester():
     results = []
     for cycle in range(40):
         results += later.step([key] + [None] * 7 if cycle == 0 else [None] * 8).results
-    assert [(x.hit, x.flow_id, x.result) for x in results] == [(1, 0x0BEEF, 21)]
+    assert [(x.hit, x.flow_id, x.result) for x in results] == [(1, 0x0BEEF, LATENCY)]
 
 
 def test_lookup_and_table_write_ordered_by_grant():
