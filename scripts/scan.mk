@@ -1,0 +1,21 @@
+# Scan shift through every chain of both placed levels, and the slice's reset
+# from an unknown state, in the four-state simulator
+
+SCAN_BUILD = $(BUILD)/scan
+SCAN_RUN = THREADS=$(THREADS) python3 scripts/scan_shift.py
+
+.PHONY: scan-shift scan-shift-tile scan-shift-slice reset-known
+scan-shift: scan-shift-tile scan-shift-slice
+
+scan-shift-tile:
+	$(SCAN_RUN) --out $(SCAN_BUILD)/bfc_tile shift bfc_tile --tile-db $(TILE_RESULTS)/3_place.odb
+
+scan-shift-slice:
+	$(SCAN_RUN) --out $(SCAN_BUILD)/bfc_slice shift bfc_slice --db $(SLICE_RESULTS)/3_place.odb \
+	  --tile-db $(TILE_RESULTS)/3_place.odb
+
+# both pulses together, then each domain's reset ending before the other's starts
+reset-known:
+	$(SCAN_RUN) --out $(SCAN_BUILD)/reset reset
+	$(SCAN_RUN) --out $(SCAN_BUILD)/reset reset +fabric_start_ns=40
+	$(SCAN_RUN) --out $(SCAN_BUILD)/reset reset +core_start_ns=40
