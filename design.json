@@ -71,7 +71,9 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=sensor",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=first_tier",
+      "+test=abandoned_command"
     ]
   },
   "spec": "doc/specification.rst",

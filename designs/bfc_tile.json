@@ -59,7 +59,9 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=sensor",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=first_tier",
+      "+test=abandoned_command"
     ],
     "instance": "dut.u_tile[0]"
   },

@@ -52,7 +52,7 @@ First review
      - The core captures the command registers when it sees the synchronized
        request. A command whose request falls early is finished without
        acknowledge. Writes to the command registers while busy get ERROR.
-     - ``fabric_reset``, ``both_resets``
+     - ``fabric_reset``, ``both_resets``, ``abandoned_command``
    * - DR-5
      - medium
      - With an asynchronous reset assertion, ``key_ready`` is 1 for a cycle
@@ -108,7 +108,7 @@ Second review
      - The command registers are never reset, and writes to them get ERROR
        while the handshake is busy. A command is executed as issued or not at
        all.
-     - ``fabric_reset``
+     - ``fabric_reset``, ``abandoned_command``
    * - R2-2
      - high
      - With the lane hold of the plan (``d = 3``), key B, accepted at 102 behind
@@ -118,7 +118,8 @@ Second review
        keys move into the queue while it has room, and ``key_ready`` falls only
        when the lane's twelve credits are used. A key waits only behind queued
        requests.
-     - ``hold_rule``, ``workload``
+     - ``hold_rule``, ``workload``, and the check of ``key_ready`` in every
+       run
 
 Changes to the plan
 ===================

@@ -53,6 +53,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
+# Coverage
+[[coverage.exclude]]
+module = "bfc_table_engine"
+text = ["default: begin"]
+reason = "the state register holds one of five codes of its enum from reset on, so no input reaches the other three"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -1,7 +1,29 @@
 // Register map, hashes and table layout as seen by the bfc_slice testbench
 package bfc_bench_pkg;
 
-  import bfc_pkg::*;
+  // The lane count is the design's sizing parameter. Every other number below
+  // is the bench's own reading of the specification.
+  import bfc_pkg::LANES;
+
+  // key, flow ID and hashes
+  localparam int          KEY_BITS  = 296;
+  localparam int          FLOW_BITS = 20;
+  localparam int          BANK_BITS = $clog2(LANES);
+  localparam logic [31:0] POLY_A    = 32'h04C1_1DB7;
+  localparam logic [31:0] POLY_B    = 32'h1EDC_6F41;
+  localparam logic [31:0] POLY_C    = 32'h741B_8CD7;
+
+  // first tier of a lane, 1,024 bits in words of 32
+  localparam int TIER1_BITS  = 1024;
+  localparam int TIER1_WORDS = TIER1_BITS / 32;
+
+  // bucket entry of 320 bits
+  localparam int ENTRY_BITS     = 320;
+  localparam int ENTRY_FLOW_LSB = 296;
+  localparam int ENTRY_VALID    = 316;
+
+  // scan ports
+  localparam int SCAN_CHAINS = 2 * LANES + 2;
 
   // register offsets
   localparam logic [31:0] REG_ID              = 32'h000;
@@ -39,9 +61,26 @@ package bfc_bench_pkg;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
   localparam logic [2:0] HSIZE_WORD    = 3'b010;
 
-  // pipeline
+  // pipeline, credits and clear
   localparam int LATENCY      = 23;
+  localparam int ISSUE_EDGE   = 8;
+  localparam int CREDIT_LIMIT = 12;
   localparam int CLEAR_CYCLES = 256;
+
+  // A key holds its credit from its acceptance until three edges after its
+  // issue, which is LATENCY - ISSUE_EDGE - 3 cycles before its result.
+  localparam int CREDIT_TAIL = LATENCY - ISSUE_EDGE - 3;
+
+  // minimum reset lengths
+  localparam int CORE_RESET_CYCLES   = 8;
+  localparam int FABRIC_RESET_CYCLES = 4;
+
+  // bound on a table command once every bank is cleared
+  localparam int COMMAND_CORE_CYCLES   = 60;
+  localparam int COMMAND_FABRIC_CYCLES = 6;
+
+  // sensor conversion period in clk_fabric cycles
+  localparam int SENSOR_PERIOD = 64;
 
   // bucket row of 640 bits, two entries of 320
   localparam int BUCKET_SRAMS = 5;

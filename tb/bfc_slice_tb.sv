@@ -3,7 +3,7 @@
 // Self-checking testbench of bfc_slice, one test per +test=NAME
 module bfc_slice_tb;
 
-  import bfc_pkg::*;
+  import bfc_pkg::LANES;
   import bfc_bench_pkg::*;
 
   localparam int POOL_SIZE    = 64;
@@ -63,8 +63,8 @@ module bfc_slice_tb;
   wire                        temp_alarm;
   logic                       scan_en      = 1'b0;
   logic                       scan_mode    = 1'b0;
-  logic [SLICE_CHAINS-1:0]    scan_in      = '0;
-  wire  [SLICE_CHAINS-1:0]    scan_out;
+  logic [SCAN_CHAINS-1:0]     scan_in      = '0;
+  wire  [SCAN_CHAINS-1:0]     scan_out;
 
   // single slave, so the bus ready is the slave's own
   assign ahb_hready = ahb_hreadyout;
@@ -115,8 +115,8 @@ module bfc_slice_tb;
   endfunction
 
   task automatic finish_test();
-    $display("%t test %s: %0d keys accepted, %0d results", $realtime, test_name, accepted_keys,
-             delivered_results);
+    $display("%t test %s: %0d keys accepted, %0d results, key_ready checked in %0d cycles", $realtime,
+             test_name, accepted_keys, delivered_results, credit_checks);
     if (error_count == 0) begin
       $display("%t test %s done", $realtime, test_name);
       $display("BENCH PASS");
@@ -275,10 +275,14 @@ module bfc_slice_tb;
   // Key sources and result checks (clk_core)
   // ---------------------------------------------------------------------------
 
+  // A fixed key is not in the pool. It must be taken in the cycle offered and
+  // gives a miss after exactly its stated wait at the allocator.
   typedef struct {
     logic [KEY_BITS-1:0] key;
     int                  offer;
     int                  tag;
+    bit                  fixed;
+    int                  wait_cycles;
   } offer_t;
 
   typedef struct {
@@ -286,6 +290,8 @@ module bfc_slice_tb;
     int tag;
     int version_low;
     bit exact;
+    bit fixed;
+    int wait_cycles;
   } flight_t;
 
   offer_t  source_queue [LANES][$];
@@ -318,8 +324,22 @@ module bfc_slice_tb;
   int                observed_accept  [MAX_RECORDS];
   int                observed_result  [MAX_RECORDS];
 
+  // counted keys of each lane, with their cycles of acceptance and result
+  typedef struct {
+    int accept;
+    int result;
+  } credit_key_t;
+
+  credit_key_t      credit_keys    [LANES][$];
+  int               credit_waiting [LANES];
+  logic [LANES-1:0] ready_history  [64];
+  bit               credit_checks_on = 1'b0;
+  int               credit_from      = 0;
+  int               credit_checks    = 0;
+
   initial begin
     for (int l = 0; l < LANES; l++) begin
+      credit_waiting[l] = 0;
       last_result[l] = -1000;
       traffic_on[l]  = 1'b0;
       traffic_gap[l] = 0;
@@ -389,6 +409,60 @@ module bfc_slice_tb;
     end
   endfunction
 
+  // Checks key_ready of cycle m against the credit rule. A key accepted in
+  // cycle n with its result in cycle r is counted in cycles n + 1 to
+  // r - CREDIT_TAIL, so m is judged CREDIT_TAIL cycles late, when every key
+  // still without a result is known to be counted.
+  function automatic void check_credits(input logic [LANES-1:0] ready);
+    int m;
+    ready_history[core_cycle % 64] = ready;
+    if (core_reset_edges > 0) begin
+      credit_checks_on = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        credit_keys[l].delete();
+        credit_waiting[l] = 0;
+      end
+      return;
+    end
+    m = core_cycle - CREDIT_TAIL;
+    if (!credit_checks_on || m < credit_from) return;
+    credit_checks++;
+    for (int l = 0; l < LANES; l++) begin
+      int count;
+      count = 0;
+      foreach (credit_keys[l][i]) begin
+        if (credit_keys[l][i].accept < m &&
+            (credit_keys[l][i].result < 0 || credit_keys[l][i].result - CREDIT_TAIL >= m)) begin
+          count++;
+        end
+      end
+      if (ready_history[m % 64][l] !== (count < CREDIT_LIMIT)) begin
+        fail($sformatf("lane %0d: key_ready %b in cycle %0d with %0d keys counted", l,
+                       ready_history[m % 64][l], m, count));
+      end
+      while (credit_keys[l].size() > 0 && credit_keys[l][0].result >= 0 &&
+             credit_keys[l][0].result - CREDIT_TAIL <= m) begin
+        void'(credit_keys[l].pop_front());
+        credit_waiting[l]--;
+      end
+    end
+  endfunction
+
+  function automatic void check_fixed_result(input int lane, input flight_t flight,
+                                             input bit hit, input logic [FLOW_BITS-1:0] flow);
+    int expected;
+    expected = flight.accept + LATENCY + flight.wait_cycles;
+    if (last_result[lane] + 1 > expected) expected = last_result[lane] + 1;
+    if (hit || flow != '0) begin
+      fail($sformatf("lane %0d key accepted in cycle %0d: hit %0d flow %05h, expected a miss", lane,
+                     flight.accept, hit, flow));
+    end
+    if (core_cycle != expected) begin
+      fail($sformatf("lane %0d key accepted in cycle %0d: result in cycle %0d, expected %0d", lane,
+                     flight.accept, core_cycle, expected));
+    end
+  endfunction
+
   always @(negedge clk_core) begin
     logic [LANES-1:0]     ready;
     logic [LANES-1:0]     valid;
@@ -447,11 +521,16 @@ module bfc_slice_tb;
           end
           else begin
             flight = flight_queue[l].pop_front();
-            if (case_mode) check_case_result(l, flight, hit[l], flow);
-            else           check_pool_result(l, flight, hit[l], flow);
+            if (flight.fixed)   check_fixed_result(l, flight, hit[l], flow);
+            else if (case_mode) check_case_result(l, flight, hit[l], flow);
+            else                check_pool_result(l, flight, hit[l], flow);
           end
           last_result[l] = core_cycle;
           delivered_results++;
+          if (credit_waiting[l] < credit_keys[l].size()) begin
+            credit_keys[l][credit_waiting[l]].result = core_cycle;
+            credit_waiting[l]++;
+          end
         end
       end
     end
@@ -461,6 +540,8 @@ module bfc_slice_tb;
       ready_watch = 1'b0;
       ready_delay = core_cycle - release_cycle;
       if (ready != '1) fail($sformatf("key_ready %b after a core reset, not all lanes", ready));
+      credit_checks_on = 1'b1;
+      credit_from      = core_cycle;
     end
 
     // start of the case
@@ -476,6 +557,7 @@ module bfc_slice_tb;
         offer.tag   = lane_pool[l][$urandom_range(lane_pool[l].size() - 1)];
         offer.key   = pool_key[offer.tag];
         offer.offer = core_cycle + ((traffic_gap[l] > 0) ? $urandom_range(traffic_gap[l]) : 0);
+        offer.fixed = 1'b0;
         source_queue[l].push_back(offer);
       end
     end
@@ -494,7 +576,14 @@ module bfc_slice_tb;
           flight.tag         = offer.tag;
           flight.version_low = version_committed;
           flight.exact       = exact_pass_timing;
+          flight.fixed       = offer.fixed;
+          flight.wait_cycles = offer.wait_cycles;
+          if (offer.fixed && core_cycle != offer.offer) begin
+            fail($sformatf("lane %0d: key offered in cycle %0d taken in cycle %0d", l, offer.offer,
+                           core_cycle));
+          end
           flight_queue[l].push_back(flight);
+          credit_keys[l].push_back('{accept: core_cycle, result: -1});
           accepted_keys++;
           accepts++;
           if (case_mode) begin
@@ -508,6 +597,7 @@ module bfc_slice_tb;
       end
     end
     if (ready_delay >= 0 && core_cycle == release_cycle + ready_delay) first_ready_accepts = accepts;
+    check_credits(ready);
   end
 
   // ---------------------------------------------------------------------------
@@ -579,7 +669,7 @@ module bfc_slice_tb;
           fail("ERROR response cut short");
         end
       end
-      if (fabric_reset_edges == 0 && fabric_since_release < 60 && !temp_alarm) begin
+      if (fabric_reset_edges == 0 && fabric_since_release < SENSOR_PERIOD && !temp_alarm) begin
         fail("temp_alarm low before a reading");
       end
       if (scan_mode && !temp_alarm) fail("temp_alarm low in scan mode");
@@ -667,6 +757,15 @@ module bfc_slice_tb;
   string               case_root = "tests/cases";
   logic [KEY_BITS-1:0] lane_hit_key  [LANES];
 
+  // keys with chosen hash fields (hash_a and hash_c[9:0])
+  localparam int FIELD_BITS = 42;
+
+  logic [KEY_BITS-1:0]   field_key   [FIELD_BITS];
+  logic [FIELD_BITS-1:0] field_image [KEY_BITS];
+  logic [KEY_BITS-1:0]   field_combo [KEY_BITS];
+  logic [KEY_BITS-1:0]   field_base;
+  logic [FIELD_BITS-1:0] field_base_image;
+
   // sensor
   bit                  alarm_hold    = 1'b0;
   logic [9:0]          shown_code    = '0;
@@ -749,7 +848,7 @@ module bfc_slice_tb;
     static task automatic wait_command_idle(input bit expect_busy, input bit timed, input realtime start);
       int      polls = 0;
       realtime limit;
-      limit = 60.0 * core_period + 6.0 * fabric_period;
+      limit = real'(COMMAND_CORE_CYCLES) * core_period + real'(COMMAND_FABRIC_CYCLES) * fabric_period;
       forever begin
         ahb_read(REG_STATUS, last_status);
         polls++;
@@ -1149,6 +1248,7 @@ module bfc_slice_tb;
         offer.offer = cycle_zero + int'(key_records[i][327 -: 32]);
         offer.key   = key_records[i][KEY_BITS-1:0];
         offer.tag   = i;
+        offer.fixed = 1'b0;
         observed_accept[i] = -1;
         observed_result[i] = -1;
         if (lane >= LANES || int'(expect_records[i][103 -: 8]) != lane) begin
@@ -1394,7 +1494,7 @@ module bfc_slice_tb;
       command_registers(5, 3, 17, 0, 1'b1, word);
       command_issue(1'b1, 5, 3, 17, word);
       fabric_cycles(2);
-      core_reset_pulse(8);
+      core_reset_pulse(CORE_RESET_CYCLES);
       check_ready_return("command across the reset");
       command_finish(1'b0, rdata, 1'b0);
       check_table_word(5, 3, 17, "command across the reset");
@@ -1412,7 +1512,7 @@ module bfc_slice_tb;
       core_cycles(10);
       word = random_word();
       command_registers(2, 6, 9, 0, 1'b1, word);
-      core_reset_pulse(8);
+      core_reset_pulse(CORE_RESET_CYCLES);
       command_issue(1'b1, 2, 6, 9, word);
       check_ready_return("command after the reset");
       command_finish(1'b0, rdata, 1'b0);
@@ -1423,7 +1523,7 @@ module bfc_slice_tb;
       core_cycles(50);
       set_traffic(1'b1, 0);
       core_cycles(10);
-      core_reset_pulse(8);
+      core_reset_pulse(CORE_RESET_CYCLES);
       core_cycles(100);
       ahb_read(REG_STATUS, last_status);
       if (!last_status[STATUS_CORE_UP] || last_status[STATUS_CLEAR_DONE]) begin
@@ -1588,7 +1688,7 @@ module bfc_slice_tb;
 
       // fabric reset in mid-traffic
       expect_ready_high = 1'b1;
-      fabric_reset_pulse(4);
+      fabric_reset_pulse(FABRIC_RESET_CYCLES);
       fabric_cycles(1);
       ahb_read(REG_STATUS, status);
       check_fabric_defaults(status, "mid-traffic");
@@ -1623,7 +1723,7 @@ module bfc_slice_tb;
           align_fabric(real'(phase) / 3.0);
           command_issue(1'b1, tile, mem, row, new_word);
           fabric_cycles(start);
-          fabric_reset_pulse(4);
+          fabric_reset_pulse(FABRIC_RESET_CYCLES);
           fabric_cycles(1);
           ahb_read(REG_STATUS, status);
           check_fabric_defaults(status, $sformatf("reset %0d cycles into a command", start));
@@ -1685,8 +1785,8 @@ module bfc_slice_tb;
       rst_fabric_n = 1'b0;
       core_reset_begins();
       fork
-        hold_core_reset(8);
-        hold_fabric_reset(4);
+        hold_core_reset(CORE_RESET_CYCLES);
+        hold_fabric_reset(FABRIC_RESET_CYCLES);
       join
       after_both_resets("both resets together");
 
@@ -1699,9 +1799,9 @@ module bfc_slice_tb;
       start_cycle = core_cycle;
       @(negedge clk_fabric);
       rst_fabric_n = 1'b0;
-      while (core_cycle < start_cycle + 8) @(negedge clk_core);
+      while (core_cycle < start_cycle + CORE_RESET_CYCLES) @(negedge clk_core);
       rst_core_n = 1'b1;
-      hold_fabric_reset(4);
+      hold_fabric_reset(FABRIC_RESET_CYCLES);
       after_both_resets("core reset first");
 
       // fabric reset first
@@ -1714,22 +1814,22 @@ module bfc_slice_tb;
       rst_core_n = 1'b0;
       core_reset_begins();
       start_cycle = core_cycle;
-      hold_fabric_reset(3);
-      while (core_cycle < start_cycle + 16) @(negedge clk_core);
+      hold_fabric_reset(FABRIC_RESET_CYCLES - 1);
+      while (core_cycle < start_cycle + 2 * CORE_RESET_CYCLES) @(negedge clk_core);
       rst_core_n = 1'b1;
       after_both_resets("fabric reset first");
 
       // A command waits for the clear, and a fabric reset takes its request
       // away before the core could capture it, so it is never executed.
       core_cycles(30);
-      core_reset_pulse(8);
+      core_reset_pulse(CORE_RESET_CYCLES);
       core_cycles(60);
       tile     = int'($urandom_range(LANES - 1));
       new_word = changed_word('0, 6);
       command_registers(tile, 6, 21, 0, 1'b1, new_word);
       command_issue(1'b1, tile, 6, 21, new_word);
       fabric_cycles(3);
-      fabric_reset_pulse(4);
+      fabric_reset_pulse(FABRIC_RESET_CYCLES);
       fabric_cycles(1);
       ahb_read(REG_STATUS, last_status);
       if (last_status[STATUS_CMD_BUSY] || last_status[STATUS_CLEAR_DONE]) begin
@@ -1754,7 +1854,7 @@ module bfc_slice_tb;
         command_registers(tile, mem, row, 0, 1'b1, new_word);
         command_issue(1'b1, tile, mem, row, new_word);
         fabric_cycles(start);
-        core_reset_pulse(8);
+        core_reset_pulse(CORE_RESET_CYCLES);
         wait_command_idle(1'b0, 1'b0, 0.0);
         // the table is cleared, so the word holds 0 unless the command ran after the clear
         resolve_word(tile, mem, row, '0, new_word, $sformatf("core reset %0d cycles into a command", start));
@@ -1817,7 +1917,7 @@ module bfc_slice_tb;
     static task automatic check_first_reading(input int release_cycle, input string what);
       int delay;
       delay = reading_cycle - release_cycle;
-      if (delay < 64 || delay > 72) begin
+      if (delay < SENSOR_PERIOD || delay > SENSOR_PERIOD + 8) begin
         fail($sformatf("%s: first reading %0d clk_fabric cycles after the reset", what, delay));
       end
     endtask
@@ -1877,7 +1977,7 @@ module bfc_slice_tb;
 
       // fabric reset while hot
       alarm_hold = 1'b1;
-      fabric_reset_pulse(4);
+      fabric_reset_pulse(FABRIC_RESET_CYCLES);
       release_cycle = fabric_cycle;
       fabric_cycles(1);
       ahb_read(REG_STATUS, status);
@@ -1890,7 +1990,7 @@ module bfc_slice_tb;
       sensor_reading(30, 1'b1, 1'b0, "cool after a hot reset");
 
       // fabric reset while cool
-      fabric_reset_pulse(4);
+      fabric_reset_pulse(FABRIC_RESET_CYCLES);
       release_cycle = fabric_cycle;
       shown_code = '0;
       sensor_reading(30, 1'b1, 1'b0, "cool after reset");
@@ -1905,7 +2005,7 @@ module bfc_slice_tb;
       sensor_reading(20, 1'b1, 1'b1, "scan mode, cool");
       ahb_read(REG_STATUS, status);
       if (status[STATUS_TEMP_ALARM]) fail("STATUS.temp_alarm set by scan_mode");
-      fabric_reset_pulse(4);
+      fabric_reset_pulse(FABRIC_RESET_CYCLES);
       fabric_cycles(70);
       ahb_expect(REG_ALARM_THRESHOLD, 32'h1AB, "ALARM_THRESHOLD after a reset in scan mode");
       @(negedge clk_fabric);
@@ -2121,6 +2221,297 @@ module bfc_slice_tb;
       check_table_word(LANES - 1, 6, 2, "command without start");
     endtask
 
+    // -------------------------------------------------------------------------
+    // first_tier: every first-tier bit of every lane, set and clear, at each
+    // of the three indexes
+    // -------------------------------------------------------------------------
+
+    static function automatic logic [FIELD_BITS-1:0] chosen_fields(input logic [KEY_BITS-1:0] key);
+      logic [31:0] hash_a;
+      logic [31:0] hash_c;
+      hash_a = crc32(key, KEY_BITS, POLY_A);
+      hash_c = crc32(key, KEY_BITS, POLY_C);
+      return {hash_a, hash_c[9:0]};
+    endfunction
+
+    // Each code is a linear function of the key plus a constant, so we reduce
+    // the images of the single-bit keys until each chosen field bit has a key
+    // that flips it alone.
+    static function automatic void solve_fields();
+      logic [FIELD_BITS-1:0] zero_image;
+      logic [FIELD_BITS-1:0] image;
+      logic [KEY_BITS-1:0]   combo;
+      zero_image = chosen_fields('0);
+      for (int i = 0; i < KEY_BITS; i++) begin
+        field_combo[i]    = '0;
+        field_combo[i][i] = 1'b1;
+        field_image[i]    = chosen_fields(field_combo[i]) ^ zero_image;
+      end
+      for (int j = 0; j < FIELD_BITS; j++) begin
+        int pivot;
+        pivot = -1;
+        for (int r = j; r < KEY_BITS; r++) begin
+          if (pivot < 0 && field_image[r][j]) pivot = r;
+        end
+        if (pivot < 0) begin
+          fail($sformatf("no key flips field bit %0d alone", j));
+          return;
+        end
+        image              = field_image[pivot];
+        combo              = field_combo[pivot];
+        field_image[pivot] = field_image[j];
+        field_combo[pivot] = field_combo[j];
+        field_image[j]     = image;
+        field_combo[j]     = combo;
+        for (int r = 0; r < KEY_BITS; r++) begin
+          if (r != j && field_image[r][j]) begin
+            field_image[r] ^= image;
+            field_combo[r] ^= combo;
+          end
+        end
+      end
+      for (int j = 0; j < FIELD_BITS; j++) field_key[j] = field_combo[j];
+      field_base       = random_key();
+      field_base_image = chosen_fields(field_base);
+    endfunction
+
+    // Key of the given bank whose first-tier indexes are index[0] to index[2].
+    // The bank field hash_a[31:16] shares bits 19:16 with the second index, so
+    // we take the lowest bank source that is a multiple of 16 and set those
+    // four bits from the index.
+    static function automatic logic [KEY_BITS-1:0] key_with_fields(input int bank, input int index [3]);
+      logic [9:0]            second;
+      logic [15:0]           bank_source;
+      logic [FIELD_BITS-1:0] wanted;
+      logic [FIELD_BITS-1:0] flips;
+      logic [KEY_BITS-1:0]   key;
+      second      = 10'(index[1]);
+      bank_source = 16'((((bank << 16) + LANES - 1) / LANES + 15) & ~15) | 16'(second[9:6]);
+      wanted      = {bank_source, second[5:0], 10'(index[0]), 10'(index[2])};
+      flips       = wanted ^ field_base_image;
+      key         = field_base;
+      for (int j = 0; j < FIELD_BITS; j++) begin
+        if (flips[j]) key ^= field_key[j];
+      end
+      if (chosen_fields(key) != wanted) fail("key with chosen fields has other fields");
+      return key;
+    endfunction
+
+    static function automatic bit tier1_pass(input int lane, input int index [3]);
+      return tier1_bit(lane, 10'(index[0])) && tier1_bit(lane, 10'(index[1])) &&
+             tier1_bit(lane, 10'(index[2]));
+    endfunction
+
+    static function automatic void offer_fixed(input int lane, input logic [KEY_BITS-1:0] key, input int cycle,
+                                               input int wait_cycles);
+      offer_t offer;
+      offer.key         = key;
+      offer.offer       = cycle;
+      offer.tag         = -1;
+      offer.fixed       = 1'b1;
+      offer.wait_cycles = wait_cycles;
+      source_queue[lane].push_back(offer);
+    endfunction
+
+    // Lanes first and second probe their own banks. A passing key of the
+    // probing lane is issued first, so that bank's round-robin pointer puts
+    // the lane last, and the probe then meets a passing key of the partner.
+    // A probe that passes waits exactly one cycle and one that misses none.
+    static task automatic first_tier_round(input int low, input int pairs, input int first [LANES],
+                                           input int second [LANES], inout int passes, inout int misses);
+      logic [KEY_BITS-1:0] own_key     [LANES];
+      logic [KEY_BITS-1:0] partner_key [LANES];
+      int                  lanes [2];
+      int                  index [3];
+      int                  start;
+
+      // passing keys of each lane, in its own bank and its partner's
+      for (int p = 0; p < pairs; p++) begin
+        lanes = '{first[p], second[p]};
+        for (int side = 0; side < 2; side++) begin
+          for (int k = 0; k < 3; k++) index[k] = low + int'($urandom_range(TIER1_BITS / 2 - 1));
+          own_key[lanes[side]]     = key_with_fields(lanes[side], index);
+          partner_key[lanes[side]] = key_with_fields(lanes[1 - side], index);
+        end
+      end
+
+      start = core_cycle + 4;
+      for (int probe = 0; probe < 3 * TIER1_BITS; probe++) begin
+        for (int p = 0; p < pairs; p++) begin
+          lanes = '{first[p], second[p]};
+          for (int side = 0; side < 2; side++) begin
+            logic [KEY_BITS-1:0] key;
+            int                  lane;
+            int                  delay;
+            bit                  pass;
+            lane  = lanes[side];
+            delay = 2 * side;
+            for (int k = 0; k < 3; k++) index[k] = low + int'($urandom_range(TIER1_BITS / 2 - 1));
+            index[probe % 3] = probe / 3;
+            key  = key_with_fields(lane, index);
+            pass = tier1_pass(lane, index);
+            if (pass) passes++;
+            else      misses++;
+            offer_fixed(lane, own_key[lane], start + delay, 0);
+            offer_fixed(lane, key, start + delay + 1, pass ? 1 : 0);
+            offer_fixed(lanes[1 - side], partner_key[lanes[1 - side]], start + delay + 1, 0);
+          end
+        end
+        start += 4;
+        while (core_cycle < start - 4) @(negedge clk_core);
+      end
+    endtask
+
+    static task automatic run_first_tier();
+      int first  [LANES];
+      int second [LANES];
+      int passes = 0;
+      int misses = 0;
+
+      initial_reset();
+      solve_fields();
+      for (int half = 0; half < 2; half++) begin
+        int low;
+        low = half * TIER1_BITS / 2;
+        if (half > 0) begin
+          core_reset_pulse(CORE_RESET_CYCLES);
+          wait_clear_done();
+        end
+        for (int l = 0; l < LANES; l++) begin
+          for (int word = low / 32; word < (low + TIER1_BITS / 2) / 32; word++) begin
+            table_write(l, 6, word, 128'(32'hFFFF_FFFF));
+          end
+        end
+        for (int p = 0; p < LANES / 2; p++) begin
+          first[p]  = 2 * p;
+          second[p] = 2 * p + 1;
+        end
+        first_tier_round(low, LANES / 2, first, second, passes, misses);
+        if (LANES % 2 != 0) begin
+          first[0]  = LANES - 1;
+          second[0] = 0;
+          first_tier_round(low, 1, first, second, passes, misses);
+        end
+        wait_drained(2000);
+      end
+      $display("%t first tier: %0d probes passed and %0d missed", $realtime, passes, misses);
+      if (passes != misses || passes == 0) fail("first-tier probes not balanced");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // abandoned_command: a command that the core has captured is abandoned by
+    // a fabric reset, and the next one arrives while the core still finishes it
+    // -------------------------------------------------------------------------
+
+    static task automatic run_abandoned_command();
+      logic [127:0] sentinel;
+      logic [127:0] old_word;
+      logic [127:0] new_word;
+      logic [31:0]  rdata;
+      int           bank;
+      int           other;
+      int           refused = 0;
+      int           executed = 0;
+
+      initial_reset();
+
+      // Every lane looks up one bank, so the engine waits for its grants.
+      bank  = int'($urandom_range(LANES - 1));
+      other = (bank + 1) % LANES;
+      for (int l = 0; l < LANES; l++) begin
+        for (int i = 0; i < 2; i++) void'(pool_add(l, key_in_bank(bank)));
+      end
+      new_version();
+      for (int l = 0; l < LANES; l++) begin
+        foreach (lane_pool[l][i]) set_tier1_bits(l, pool_key[lane_pool[l][i]]);
+      end
+      new_version();
+      version_committed = version_issued;
+      set_traffic(1'b1, 0);
+      core_cycles(40);
+
+      // The engine's last read data is a word that no command of a trial
+      // names, so an answer taken from the abandoned write shows it.
+      sentinel = changed_word('0, 0);
+      table_write(other, 0, 255, sentinel);
+
+      for (int trial = 0; trial < 16; trial++) begin
+        int  mem;
+        int  row;
+        int  part;
+        int  second_row;
+        int  delay;
+        bit  read_back;
+        read_back  = (trial % 2 == 0);
+        delay      = (trial / 2) % 2;
+        mem        = (trial % 3 == 0) ? 0 : 1 + int'($urandom_range(4));
+        row        = int'($urandom_range(254));
+        second_row = row + 1;
+        part       = int'($urandom_range(word_parts(mem) - 1));
+        old_word   = shadow_word(bank, mem, row);
+        new_word   = changed_word(old_word, mem);
+
+        table_read(other, 0, 255, 0, rdata);
+        if (rdata !== sentinel[31:0]) fail("sentinel word read back wrong");
+        command_registers(bank, mem, row, part, 1'b1, new_word);
+        align_fabric(real'(trial / 4) / 4.0);
+
+        // The reset reaches the register block one or two cycles after the
+        // start, which leaves req high long enough for the core to capture it.
+        shadow_write(bank, mem, row, new_word);
+        new_version();
+        fork
+          ahb_write(REG_TABLE_CMD, CMD_WRITE);
+          begin
+            @(negedge clk_fabric);
+            #(AHB_DRIVE_DELAY);
+            repeat (delay) @(negedge clk_fabric);
+            rst_fabric_n = 1'b0;
+            hold_fabric_reset(FABRIC_RESET_CYCLES);
+          end
+        join
+        fabric_cycles(1);
+
+        // next command in the first cycle after the reset
+        if (!read_back) begin
+          shadow_write(bank, mem, second_row, new_word);
+          new_version();
+        end
+        forever begin
+          if (read_back) begin
+            ahb_queue(1'b1, REG_TABLE_CMD, CMD_READ);
+          end
+          else begin
+            ahb_queue(1'b1, REG_TABLE_ADDR, table_address(bank, mem, second_row, part));
+            ahb_queue(1'b1, REG_TABLE_CMD, CMD_WRITE);
+          end
+          ahb_run();
+          if (ahb_responses[0].error != ahb_responses[ahb_responses.size() - 1].error) begin
+            fail($sformatf("trial %0d: TABLE_ADDR and TABLE_CMD refused apart", trial));
+          end
+          if (!ahb_responses[ahb_responses.size() - 1].error) break;
+          refused++;
+          wait_command_idle(1'b0, 1'b0, 0.0);
+        end
+        wait_command_idle(1'b1, 1'b0, 0.0);
+        version_committed = version_issued;
+
+        if (read_back) begin
+          ahb_read(REG_TABLE_RDATA, rdata);
+          if (rdata === new_word[32*part +: 32]) executed++;
+          else begin
+            fail($sformatf("trial %0d: read after the abandoned write gives %08h, expected %08h (old %08h, last read %08h)",
+                           trial, rdata, new_word[32*part +: 32], old_word[32*part +: 32], sentinel[31:0]));
+          end
+        end
+        check_table_word(bank, mem, row, $sformatf("trial %0d: word of the abandoned write", trial));
+        if (!read_back) check_table_word(bank, mem, second_row, $sformatf("trial %0d: word of the next command", trial));
+      end
+      $display("%t abandoned commands: %0d read back after their write, %0d next commands refused", $realtime,
+               executed, refused);
+      wait_drained(3000);
+    endtask
+
   endclass
 
   // ---------------------------------------------------------------------------
@@ -2159,6 +2550,8 @@ module bfc_slice_tb;
       "both_resets":  watchdog_ns = 30000.0;
       "sensor":       watchdog_ns = 15000.0;
       "ahb":          watchdog_ns = 15000.0;
+      "first_tier":   watchdog_ns = 60000.0;
+      "abandoned_command": watchdog_ns = 30000.0;
       default:        watchdog_ns = 60000.0;
     endcase
     if ($value$plusargs("watchdog_ns=%f", limit)) watchdog_ns = limit;
@@ -2172,6 +2565,8 @@ module bfc_slice_tb;
       "both_resets":  bench_steps::run_both_resets();
       "sensor":       bench_steps::run_sensor();
       "ahb":          bench_steps::run_ahb();
+      "first_tier":   bench_steps::run_first_tier();
+      "abandoned_command": bench_steps::run_abandoned_command();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
