@@ -21,3 +21,6 @@ PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE)
 
 # one script in a session of the router
 PNR_SHELL = $(PNR_EXE) -no_init -threads $(THREADS) -exit
+
+# settings of the router's own, sourced by the flow's repair hooks
+export PNR_SETTINGS = $(CURDIR)/tools/pnr_settings.tcl
