@@ -59,9 +59,11 @@ valid bit are not reset. ``scan_mode`` forces both synchronizer outputs
 inactive.
 
 The core reset reaches the slice logic one edge after its synchronizer, and
-reaches the tiles through the same distribution register followed by one
-register inside each tile, so every tile enters and leaves reset on the same
-edge.
+reaches the tiles one edge later, through one more register inside each tile,
+so every tile enters and leaves reset on the same edge. The distribution
+register is copied for the spine, the key transport and each tile, and every
+copy loads from the synchronizer on the same edge, so the copies always agree.
+Each copy sits near its loads.
 
 Minimum reset lengths
 ---------------------
@@ -452,7 +454,9 @@ Table engine
 
 The engine sends the command to the chosen tile over the configuration bus,
 which has one register stage between the engine and the tiles (``cfg_load``
-and every ``cfg_*`` data bit). The read data comes back through a gather with
+and every ``cfg_*`` data bit). Each tile has its own copy of the data
+registers, loaded only when its ``cfg_load`` is set, which changes nothing
+that a tile can see. The read data comes back through a gather with
 one register stage of its own before the engine's multiplexer. Each tile's
 ``cfg_init_done`` is registered on its way into the AND that gives the banks'
 clear status. A first-tier access (memory 6) needs no bank. The tile writes the

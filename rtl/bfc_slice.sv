@@ -1,7 +1,7 @@
 // The slice ties the eight tiles to the spine logic and the register block.
 // Each reset pin is synchronized in its own clock domain, and the core reset
-// then passes one distribution register that feeds both the spine logic and
-// every tile, where it is registered once more. Scan chains are inserted
+// then passes a distribution register, copied for the spine, the key
+// transport and each tile, where it is registered once more. Scan chains are inserted
 // after synthesis, so the scan outputs are driven low here.
 module bfc_slice
   import bfc_pkg::*;
@@ -46,6 +46,8 @@ module bfc_slice
 
   logic                         core_reset_early_n;
   logic                         core_reset_n;
+  logic                         key_reset_n;
+  logic [LANES-1:0]             tile_reset_n;
   logic                         fabric_reset_n;
   logic                         banks_cleared;
 
@@ -87,12 +89,11 @@ module bfc_slice
   logic [LANES-1:0]             tile_cleared;
 
   logic [LANES-1:0]             cfg_bus_load;
-  logic                         cfg_bus_clk;
-  logic                         cfg_bus_write;
-  logic [2:0]                   cfg_bus_mem;
-  logic [7:0]                   cfg_bus_row;
-  logic [1:0]                   cfg_bus_part;
-  logic [127:0]                 cfg_bus_wdata;
+  logic [LANES-1:0]             cfg_bus_write;
+  logic [3*LANES-1:0]           cfg_bus_mem;
+  logic [8*LANES-1:0]           cfg_bus_row;
+  logic [2*LANES-1:0]           cfg_bus_part;
+  logic [128*LANES-1:0]         cfg_bus_wdata;
 
   logic                         command_request;
   logic                         command_ack;
@@ -120,8 +121,12 @@ module bfc_slice
     .reset_out_n (core_reset_early_n)
   );
 
+  // The copies sit near their loads, up to 450 um apart, and all load from
+  // the synchronizer on the same edge.
   always_ff @(posedge clk_core) begin
     core_reset_n <= core_reset_early_n;
+    key_reset_n  <= core_reset_early_n;
+    tile_reset_n <= {LANES{core_reset_early_n}};
   end
 
   bfc_reset_sync u_fabric_reset (
@@ -148,7 +153,7 @@ module bfc_slice
   // west edge
   bfc_key_transport u_key_transport (
     .clk            (clk_core),
-    .rst_n          (core_reset_n),
+    .rst_n          (key_reset_n),
     .rst_early_n    (core_reset_early_n),
     .scan_en        (scan_en),
     .banks_cleared  (banks_cleared),
@@ -164,7 +169,7 @@ module bfc_slice
   // verilator lint_off PINCONNECTEMPTY
   bfc_tile u_tile [LANES-1:0] (
     .clk_core       (clk_core),
-    .rst_core_n     (core_reset_n),
+    .rst_core_n     (tile_reset_n),
     .scan_en        (scan_en),
     .scan_in        (scan_in[2*LANES-1:0]),
     .scan_out       (),
@@ -275,19 +280,26 @@ module bfc_slice
     end
   end
 
-  bfc_clock_gate u_cfg_bus_gate (
-    .clk         (clk_core),
-    .enable      (|cfg_load),
-    .test_enable (scan_en),
-    .gated_clk   (cfg_bus_clk)
-  );
+  // Each tile has its own copy of the bus register, placed halfway to it,
+  // because one register in the middle of the spine cannot reach the end
+  // tiles in a cycle.
+  for (genvar l = 0; l < LANES; l++) begin : g_cfg_bus
+    logic bus_clk;
 
-  always_ff @(posedge cfg_bus_clk) begin
-    cfg_bus_write <= cfg_write;
-    cfg_bus_mem   <= cfg_mem;
-    cfg_bus_row   <= cfg_row;
-    cfg_bus_part  <= cfg_part;
-    cfg_bus_wdata <= cfg_wdata;
+    bfc_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (cfg_load[l]),
+      .test_enable (scan_en),
+      .gated_clk   (bus_clk)
+    );
+
+    always_ff @(posedge bus_clk) begin
+      cfg_bus_write[l]                <= cfg_write;
+      cfg_bus_mem[3*l +: 3]           <= cfg_mem;
+      cfg_bus_row[8*l +: 8]           <= cfg_row;
+      cfg_bus_part[2*l +: 2]          <= cfg_part;
+      cfg_bus_wdata[128*l +: 128]     <= cfg_wdata;
+    end
   end
 
   // fabric side

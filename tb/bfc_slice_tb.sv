@@ -20,6 +20,16 @@ module bfc_slice_tb;
   realtime fabric_period  = 2.0;
   realtime fabric_stretch = 0.0;
 
+  // The design's assertions hold from the first reset on. Before it, the
+  // registers, the reset synchronizers among them, may start with any value.
+  bit reset_applied = 1'b0;
+
+  initial begin
+    $assertoff(0, dut);
+    wait (reset_applied);
+    $asserton(0, dut);
+  end
+
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period)) begin
@@ -1090,6 +1100,7 @@ module bfc_slice_tb;
       rst_core_n   = 1'b0;
       rst_fabric_n = 1'b0;
       fabric_cycles(10);
+      reset_applied = 1'b1;
       @(negedge clk_core);
       rst_core_n   = 1'b1;
       fabric_cycles(1);
