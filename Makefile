@@ -42,8 +42,9 @@ TILE_SDC ?= constraints/bfc_tile_flow.sdc
 SLICE_SDC ?= constraints/bfc_slice_flow.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-tile floorplan-tile place-tile synth-slice clean-tile
-all: synth-tile floorplan-tile place-tile synth-slice views-tile floorplan-slice place-slice
+.PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile final-tile eco-tile synth-slice clean-tile
+all: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile synth-slice views-tile floorplan-slice \
+  place-slice
 
 # synthesis
 synth-tile: $(TILE)/synth.v
@@ -61,7 +62,8 @@ TILE_RUN = $(MAKE) -f $(FLOW_HOME)/Makefile $(PNR_FLOW_ARGS) \
   DESIGN_CONFIG=$(CURDIR)/flow/bfc_tile/config.mk WORK_HOME=$(TILE_FLOW) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" TILE_NETLIST=$(CURDIR)/$(TILE)/synth.v TILE_SDC=$(CURDIR)/$(TILE_SDC) \
   -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
-TILE_SCRIPTS = $(wildcard flow/bfc_tile/*) flow/common/scan.tcl
+TILE_SCRIPTS = $(addprefix flow/bfc_tile/,config.mk macros.tcl pins.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl) \
+  flow/common/scan.tcl flow/common/repair_place.tcl
 
 # A new netlist, constraint or script starts the layout afresh.
 $(TILE_FLOW)/netlist.stamp: $(TILE)/synth.v $(TILE_SDC) $(TILE_SCRIPTS)
@@ -84,7 +86,8 @@ $(TILE)/placed.def: $(TILE)/floorplan.def
 
 # placed timing at the slow corner, congestion and scan chains
 $(TILE)/placed_timing.rpt: $(TILE)/placed.def
-	LAYOUT_DB=$(TILE_RESULTS)/3_place.odb LAYOUT_SDC=$(TILE_SDC) SLOW_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" \
+	LAYOUT_DB=$(TILE_RESULTS)/3_place.odb LAYOUT_SDC="constraints/bfc_tile_func.sdc $(TILE_SDC)" \
+	SLOW_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SHELL) flow/common/report_timing.tcl > $@
 
 $(TILE)/placed_congestion.rpt: $(TILE)/placed.def
@@ -101,11 +104,106 @@ $(TILE)/placed.png: LAYOUT_VIEW = cells
 	LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_VIEW=$(LAYOUT_VIEW) \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl > $*.png.log 2>&1
 
+# clock tree, with the repair after it
+TILE_CLOCK_SCRIPTS = flow/bfc_tile/route.mk flow/bfc_tile/cts_pre.tcl flow/bfc_tile/cts_post.tcl
+TILE_LIBS_slow = $(SLOW_LIBS) $(SRAM_LIBS)
+TILE_LIBS_fast = $(subst _SS_,_FF_,$(SLOW_LIBS)) $(SRAM_LIBS)
+TILE_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SDC=$(TILE_SDC) CORNER=$* LAYOUT_LIBS="$(TILE_LIBS_$*)"
+
+cts-tile: $(TILE)/cts_slow.rpt $(TILE)/cts_fast.rpt
+$(TILE_RESULTS)/4_cts.odb: $(TILE)/placed.def $(TILE_CLOCK_SCRIPTS)
+	$(TILE_RUN) do-cts
+
+# timing at each corner in a session of its own
+$(TILE)/cts_%.rpt: $(TILE_RESULTS)/4_cts.odb flow/common/report_layout.tcl
+	LAYOUT_DB=$< $(TILE_REPORT) $(PNR_SHELL) flow/common/report_layout.tcl > $@
+
+# global route, antenna repair, detailed route and fill
+TILE_ROUTE_SCRIPTS = flow/bfc_tile/route.mk
+
+route-tile: $(TILE_RESULTS)/5_route.odb
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_ROUTE_SCRIPTS)
+	$(TILE_RUN) do-route
+
+# routed database
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_RUN) do-finish
+
+# ECO: timing repair on the extracted routed tile, written as a flow variant
+# of its own so that the stock final stage and GDS merge take it from there
+TILE_ECO_RESULTS = $(TILE_FLOW)/results/asap7/bfc_tile/eco
+TILE_ECO_RUN = $(TILE_RUN) FLOW_VARIANT=eco
+
+eco-tile: $(TILE_ECO_RESULTS)/6_final.odb
+$(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb flow/common/eco.tcl
+	mkdir -p $(@D)
+	ECO_DB=$< ECO_SDC=$(TILE_RESULTS)/1_2_yosys.sdc ECO_OUT=$@ ECO_OUT_SDC=$(@D)/6_1_fill.sdc \
+	ECO_SPEF=$(@D)/eco.spef ECO_DRC=$(@D)/eco_drc.rpt SLOW_LIBS="$(TILE_LIBS_slow)" FAST_LIBS="$(TILE_LIBS_fast)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE_CELLS="$(DONT_USE)" \
+	HOLD_SLACK_MARGIN=$(TILE_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(TILE_SETUP_MARGIN) FILL_CELLS="FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*" \
+	$(PNR_SHELL) flow/common/eco.tcl > $(TILE)/eco.log 2>&1
+
+$(TILE_ECO_RESULTS)/6_final.odb: $(TILE_ECO_RESULTS)/6_1_fill.odb
+	$(TILE_ECO_RUN) do-6_report
+
+# The final database is the ECO's when TILE_ECO is 1.
+TILE_ECO = 1
+TILE_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/bfc_tile/route.mk)
+TILE_SETUP_MARGIN = $(shell sed -n 's/^export SETUP_SLACK_MARGIN = //p' flow/bfc_tile/route.mk)
+TILE_FINAL_VARIANT = $(if $(filter 1,$(TILE_ECO)),eco,base)
+TILE_FINAL_RESULTS = $(TILE_FLOW)/results/asap7/bfc_tile/$(TILE_FINAL_VARIANT)
+
+# final database, GDS, netlist and parasitics
+TILE_FINAL_DB = $(TILE_FINAL_RESULTS)/6_final.odb
+TILE_FINAL_DEF = $(TILE)/final.def
+TILE_CORNERS = slow fast
+
+# Each view takes the parasitics of its corner. The kit has one set of
+# extraction rules, so every corner's file holds the same values and the
+# typical view takes the slow one.
+TILE_FINAL_SPEF_ss = $(TILE)/final_slow.spef
+TILE_FINAL_SPEF_tt = $(TILE)/final_slow.spef
+TILE_FINAL_SPEF_ff = $(TILE)/final_fast.spef
+
+final-tile: $(TILE_FINAL_DEF) $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.png $(TILE)/final_slow.rpt \
+  $(TILE)/final_fast.rpt $(TILE)/final_route.rpt $(TILE)/final_scan.rpt
+
+$(TILE_FINAL_DEF): $(TILE_FINAL_DB)
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(PNR_SHELL) flow/common/write_def.tcl
+
+$(TILE)/final.gds: $(TILE_FINAL_DB)
+	$(TILE_RUN) FLOW_VARIANT=$(TILE_FINAL_VARIANT) do-gds
+	cp $(TILE_FINAL_RESULTS)/6_final.gds $@
+
+$(TILE)/final.v: $(TILE_FINAL_DB)
+	cp $(TILE_FINAL_RESULTS)/6_final.v $@
+
+$(addprefix $(TILE)/final_,$(addsuffix .spef,$(TILE_CORNERS))) &: $(TILE_FINAL_DB) flow/common/extract.tcl
+	LAYOUT_DB=$< LAYOUT_SPEF=$(TILE)/final CORNERS="$(TILE_CORNERS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(PNR_SHELL) flow/common/extract.tcl > $(TILE)/final_extract.log
+
+$(TILE)/final_slow.rpt $(TILE)/final_fast.rpt: $(TILE)/final_%.rpt: $(TILE_FINAL_DB) $(TILE)/final_%.spef \
+  flow/common/report_layout.tcl
+	LAYOUT_DB=$< $(TILE_REPORT) LAYOUT_SPEF=$(TILE)/final_$*.spef $(PNR_SHELL) flow/common/report_layout.tcl > $@
+
+TILE_ROUTE_DRC_base = $(TILE_FLOW)/reports/asap7/bfc_tile/base/5_route_drc.rpt
+TILE_ROUTE_DRC_eco = $(TILE_ECO_RESULTS)/eco_drc.rpt
+$(TILE)/final_route.rpt: $(TILE_FINAL_DB) flow/common/report_route.tcl
+	LAYOUT_DB=$< ROUTE_CONGESTION=$(TILE_FLOW)/reports/asap7/bfc_tile/base/congestion.rpt \
+	ROUTE_DRC=$(TILE_ROUTE_DRC_$(TILE_FINAL_VARIANT)) ANTENNA_REPORT=$(TILE)/final_antennas.rpt \
+	$(PNR_SHELL) flow/common/report_route.tcl > $@
+
+$(TILE)/final_scan.rpt: $(TILE_FINAL_DB)
+	LAYOUT_DB=$< $(PNR_SHELL) flow/common/check_scan.tcl > $@
+
+$(TILE)/final.png: LAYOUT_VIEW = cells
+
 clean-tile:
 	rm -rf $(TILE)
 
 include flow/bfc_slice/slice.mk
 include scripts/checks.mk
+include scripts/scan.mk
 
 # continuous integration, the README's test command
 .PHONY: ci

@@ -119,46 +119,66 @@ the slow corner.
   middle of an end tile is about 330 um from the middle of the slice, plus
   about 120 um across the spine.
 
-The tile's own share at an input is 30 ps of clock offset between the
-levels' registers, 20 ps of uncertainty, 20 ps from the pin to the register
-and 30 ps of setup, 100 ps or 15% of the period. At an output it is 30 ps of
-offset, 20 ps of uncertainty, 100 ps of clock to output and 30 ps from the
-register to the pin, 180 ps or 27%. So an input budget up to 85% and an output
-budget up to 73% leave the tile what it needs.
+The first budgets gave the tile 15% of the period at an input and 27% at an
+output, from estimates. The placed slice then showed where the time goes. A
+repeated wire across the spine costs about 1.2 ps/um at the slow corner, not
+the 0.7 ps/um estimated above, because the repairs use small buffers every 50
+to 65 um. At the same time the tile's view took 76 ps to 91 ps from an input
+pin to its register's setup, and 128 ps to 179 ps from the clock to an output,
+so the tile used more of the period than it needed (``slice-place-5``).
 
-================================ =============================================== ============= ===============
-Tile ports                       Slice path (pipeline edge)                      Slice needs   Budget
-================================ =============================================== ============= ===============
-``bank_valid``, ``bank_table``,  bank transport register (G + 4), after the      435 ps (65%)  input 80%,
-``bank_req``                     bank's 9:1 multiplexer, about 450 um                          538 ps
-``key_valid``, ``key_data``      transport register (edge 1), about halfway to   365 ps (54%)  input 65%,
-                                 the tile, about 380 um                                        437 ps
-``req_pop``                      allocator issue register (G), just north of     415 ps (62%)  input 70%,
-                                 the sensor, about 450 um                                      470 ps
-``cfg_*`` inputs                 configuration bus register after the table      430 ps (64%)  input 70%,
-                                 engine, about 450 um, shared by all eight tiles               470 ps
-``rst_core_n``                   distribution register, fanned out to all tiles  430 ps (64%)  input 70%,
-                                                                                               470 ps
-``req_push_*``                   allocator push record (edge 7), about 450 um    345 ps (51%)  output 65%,
-                                                                                               437 ps
-``req_data``                     launch transport register (G + 2), about 450 um 345 ps (51%)  output 65%
-``res_*``                        result transport 1 (edge 18), about 450 um      345 ps (51%)  output 65%
-``cfg_rdata``, ``cfg_init_done`` read gather register, or the tile's own clear   345 ps (51%)  output 65%
+So we first raised the budgets to 85% at the inputs and 75% at the outputs.
+After the clock tree that failed at the tile (``tile-route-5``). The 5%
+derates spread each register's early and late clock arrival by about 17% of
+the tree's insertion delay, and a port's delay gets no credit for the part of
+the tree that it shares, so an input path has to absorb that spread twice. At
+85% the bank inputs had 50 ps for setup and needed 53 ps for hold against a
+zero minimum delay.
+
+The budgets that the tile meets are 80% at every input, with a least input
+delay of 10% of the period, 75% at the push record outputs and 70% at the
+other outputs. Every input comes
+from a slice register, and the slice's hold check against the tile's view
+holds each input to what the tile really needs, so the 10% only spares the
+tile from padding every input against a zero delay.
+
+The tile's outputs carry 15 fF in its constraints, in both modes. In the
+slice's placement each output pin drives a repeater through about 50 um of
+wire, and with the 3 fF used at first the tile's view gave 179 ps from clock
+to ``req_data`` at the 18 fF it really sees.
+
+================================ =============================================== =============== ===============
+Tile ports                       Slice path (pipeline edge)                      Slack at slice  Budget
+================================ =============================================== =============== ===============
+``bank_valid``, ``bank_table``,  bank transport register (G + 4), after the      +42 ps at 85%   input 80%,
+``bank_req``                     bank's 9:1 multiplexer, about 300 um                            538 ps
+``key_valid``, ``key_data``      transport register (edge 1), about halfway to   +158 ps at 80%  input 80%
+                                 the tile, about 380 um
+``req_pop``                      allocator issue register (G), just north of     +1 ps at 85%    input 80%
+                                 the sensor, about 450 um
+``cfg_*`` inputs                 the tile's copy of the configuration bus        +160 ps at 85%  input 80%
+                                 register, halfway from the table engine
+``rst_core_n``                   the tile's copy of the distribution register    +188 ps at 85%  input 80%
+``req_push_*``                   allocator push record (edge 7), about 450 um    -12 ps at 75%   output 75%,
+                                                                                                 504 ps
+``req_data``                     launch transport register (G + 2), about 300 um +80 ps at 75%   output 70%,
+                                                                                                 470 ps
+``res_*``                        result transport 1 (edge 18), about 300 um      +105 ps at 75%  output 70%
+``cfg_rdata``, ``cfg_init_done`` read gather register, or the tile's own clear   +55 ps at 75%   output 70%
                                  flag register before the AND into
                                  ``banks_cleared``
-``scan_*`` and every port        test clock                                                    30% of 10 ns
+``scan_*`` and every port        test clock                                                      30% of 10 ns
 (shift)
-================================ =============================================== ============= ===============
+================================ =============================================== =============== ===============
 
-The request crossbar was the tight side while the broadcast register drove
-the multiplexer and the tile pin in one cycle. With the bank transport
-register after the multiplexer (G + 4), the slice's part is a register and a
-wire of at most about 450 um, so the 80% budget leaves the tile 134 ps, 34 ps
-more than it needs, and the slice about 100 ps over its estimate.
-With ideal clocks, the first synthesized tile meets this budget with 63 ps to
-spare (``bank_table`` to the bank input register). The lower budgets for the
-key and command inputs let the tile place those wide input registers a little
-way in, near the logic that reads them.
+The slack column is the slice's placed slack at the budget named
+(``slice-place-9``, before the clock tree), so each point of budget moved
+from the slice to the tile costs the slice 6.7 ps there. The allocator stands
+in the middle of the spine and reaches the end tiles across some 450 um, so
+the pop and the push record are the tight paths at both levels. The slice
+places its stage registers at the middle of the box around their source and
+loads (``flow/bfc_slice/place_registers.tcl``), which keeps the transport
+hops near 300 um.
 
 Reset pins
 ----------

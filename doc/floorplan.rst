@@ -246,6 +246,40 @@ ranged from -11.4 to +14.9 ps, inside the target of -34 ps each time, and the
 worst paths were bits of the queue's launch register and CRC sums, which the
 repair after the clock tree has to close.
 
+Clock tree and routing
+----------------------
+
+The clock tree is built from low-threshold buffers with a skew bound of
+20 ps, and clock wires are estimated on M5, where the tree is routed. The six
+SRAMs are sinks of the same tree as the registers, and their clock pins lie
+within 12 ps of the registers' mean arrival. After the tree the flow reads
+the constraints again, so that the port budgets count from the tree's mean
+arrival, and repairs setup and hold at both corners with 5 ps of hold margin.
+The tile then routes on M2 to M6 with antenna repair and fill, and an ECO
+step repairs what the extracted wires still miss (``make eco-tile``).
+
+We keep the insertion delay low on purpose. The constraints derate clock
+paths by 5%, and an input delay counts from one reference register with no
+credit for the shared part of the tree, so an input register sees about 17%
+of the insertion delay between the early and the late arrival, once at setup
+and once at hold (``runs/tile-route-1``).
+
+=============================== ======================================
+Figure                          Routed tile (``runs/tile-route-4``)
+=============================== ======================================
+insertion delay, mean           253 ps slow, 153 ps fast
+registers' spread               24 ps slow, 20 ps fast
+port registers from the mean    -6.5 to +9.5 ps
+largest clock slew at a pin     35 ps slow
+``scan_en`` buffer tree         527 buffers
+DRC markers, antennas           0, 0
+utilization                     69% (cells, taps and SRAMs)
+=============================== ======================================
+
+Hold at the bank port's 332 input registers is still open. With the port's
+budget of 80% no length of the path from the pin to the register meets both
+setup and hold (``runs/tile-route-2``).
+
 Slice
 =====
 

@@ -18,11 +18,13 @@ commit      the repository's last commit at the time; a ``+`` marks runs on
             files that were not committed yet (the flow's own files, and the
             RTL before it landed)
 level       ``bfc_tile`` or ``bfc_slice``
-stage       last stage reached: ``synth`` or ``place`` so far
+stage       last stage reached: ``synth``, ``place``, ``cts``, ``route`` or
+            ``eco`` (the scripted repair on the routed database)
 wns_ps      worst setup slack at the slow corner, in ps; for ``synth``, the
             synthesis report with ideal clocks and fan-out wires
 tns_ps      total negative setup slack, in ps
-hold_ps     worst hold slack at the slow corner, ideal clocks before the tree
+hold_ps     worst hold slack at the slow corner, ideal clocks before the tree,
+            extracted wires after routing
 overflow    global-route edges over their adjusted capacity, from a trial
             global route of the placed database
 drc         router DRC markers (empty until a level is routed)
@@ -30,6 +32,11 @@ area_um2    cell area with the SRAMs; synthesis counts the SRAMs by their
             Liberty area (7,568 um2), layout by their LEF size (7,725 um2)
 cells       instances with the SRAMs, without taps and endcaps
 =========== ==================================================================
+
+From ``slice-place-9`` and ``tile-route-9`` on, placed timing is read in
+the sign-off's ``func`` mode, which cuts the scan ports. Before, it was read
+with the flow constraints alone, which time the scan ports at the core clock
+so that the flow repairs their hold.
 
 Placement timing uses placement parasitics, the flow constraints with their
 5% derates and 10% on the SRAMs, and the clock uncertainty (20 ps setup,

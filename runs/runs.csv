@@ -18,3 +18,25 @@ slice-place-1,2026-12-24,e25b378+,bfc_slice,place,-432.6,-515704.9,22.1,20807,,1
 slice-place-2,2026-12-24,e25b378+,bfc_slice,place,-142.5,-79304.3,22.0,8505,,180974,66603
 slice-place-3,2026-12-24,e25b378+,bfc_slice,place,-143.1,-86320.1,22.1,5952,,181012,66447
 slice-place-4,2026-12-24,e25b378+,bfc_slice,place,-143.9,-96483.6,22.2,15212,,181022,66826
+tile-route-1,2026-12-24,7e9b0e1+,bfc_tile,cts,-4.6,-100.0,-44.7,,,13767,32468
+tile-route-2,2026-12-24,7e9b0e1+,bfc_tile,route,-10.9,-70.8,-35.0,31,0,13823,33268
+tile-route-3,2026-12-24,7e9b0e1+,bfc_tile,route,1.2,0.0,-37.1,14,0,13622,30980
+tile-route-4,2026-12-24,7e9b0e1+,bfc_tile,route,-1.0,-1.7,-37.2,19,0,13815,32949
+tile-route-4-eco,2026-12-24,7e9b0e1+,bfc_tile,eco,0.7,0.0,-35.5,19,0,13896,33895
+tile-route-5,2026-12-24,7e9b0e1+,bfc_tile,eco,-34.9,-26667.5,-33.6,12,0,13801,33117
+slice-place-5,2026-12-24,7e9b0e1,bfc_slice,place,-154.9,-25352.7,22.3,,,183615,
+slice-place-6,2026-12-24,7e9b0e1+,bfc_slice,place,-142.5,,,,,183541,
+tile-place-7,2026-12-24,7e9b0e1+,bfc_tile,place,-135.1,-9544.6,-6.3,,,,
+tile-place-8,2026-12-24,7e9b0e1+,bfc_tile,place,-2.7,-11.3,-6.3,,,,
+slice-place-7,2026-12-24,7e9b0e1+,bfc_slice,place,-116.4,-48132.4,21.4,203450,,,
+slice-place-8,2026-12-24,7e9b0e1+,bfc_slice,place,-117.0,-7561.0,22.4,,,,
+slice-place-9,2026-12-24,7e9b0e1+,bfc_slice,place,-88.4,-4297.1,22.4,,,,
+slice-place-10,2026-12-24,7e9b0e1+,bfc_slice,place,-115.8,-26891.2,-1.3,,,,
+tile-route-6,2026-12-24,7e9b0e1+,bfc_tile,eco,-28.0,-6539.5,10.0,22,0,,
+tile-route-7,2026-12-24,7e9b0e1+,bfc_tile,eco,-9.2,-397.1,24.4,,0,,
+tile-route-8,2026-12-24,7e9b0e1+,bfc_tile,eco,-7.9,-45.7,23.1,,0,,
+slice-place-11,2026-12-24,7e9b0e1+,bfc_slice,place,-279.9,-67430.9,21.8,,,,
+slice-place-12,2026-12-24,7e9b0e1+,bfc_slice,place,-143.1,-28901.6,20.9,,,,
+slice-place-13,2026-12-24,7e9b0e1+,bfc_slice,place,-176.1,-8410.0,22.8,,,,
+tile-route-9,2026-12-24,7e9b0e1+,bfc_tile,eco,-10.0,-205.2,13.8,,0,,
+tile-route-10,2026-12-24,7e9b0e1+,bfc_tile,eco,-2.8,-5.3,21.8,37,0,13793,32706

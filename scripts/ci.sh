@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=""
+missed=0
+misses=""
 
 step() {
   local name=$1
@@ -21,12 +23,31 @@ step() {
   fi
 }
 
+# A listed miss is a check that is known to fail, with its reason in the
+# README's list of open items. It is run and reported, and counted apart, so
+# that CI still fails on anything new. A listed miss that passes is reported
+# too, so that the list is kept current.
+miss() {
+  local name=$1
+  shift
+  echo "=== $name (listed miss): $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: pass, no longer a miss"
+  else
+    missed=$((missed + 1))
+    misses="$misses $name"
+    echo "--- $name: listed miss"
+  fi
+}
+
 # model and own checks
 step model python3 -m pytest -q tests/test_model.py tests/test_cases.py
+step target-check-test python3 -m pytest -q tests/test_check_targets.py
 
 # function, at both levels
-step function-tile signoff run signoff/bfc_tile.toml --only lock,design,bench,mutants --out build/signoff/ci/bfc_tile
-step function-slice signoff run signoff/bfc_slice.toml --only lock,design,bench,mutants --out build/signoff/ci/bfc_slice
+step function-tile signoff run signoff/bfc_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci/bfc_tile
+step function-slice signoff run signoff/bfc_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci/bfc_slice
 
 # layout at full size, as far as it goes
 step flow make all
@@ -35,6 +56,15 @@ step early-slice signoff run signoff/bfc_slice.toml --early build/bfc_slice/plac
 step floorplan make check-floorplan
 step floorplan-test python3 -m pytest -q tests/test_check_floorplan.py
 
+# scan shift through every chain, and the reset from an unknown state
+step scan-shift make scan-shift
+step reset-known make reset-known
+step scan-test python3 -m pytest -q tests/test_scan_shift.py
+
+# targets that the sign-off leaves out, on the routed levels
+miss targets make -k check-targets
+
 [ -n "$failures" ] && echo "failed steps:$failures"
-echo "$passed passed, $failed failed"
+[ -n "$misses" ] && echo "listed misses:$misses"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ "$failed" -eq 0 ]

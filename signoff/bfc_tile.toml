@@ -27,28 +27,31 @@ model = ["models/fakeram_256x64.v"]
 # The slice's bench instantiates the sensor, so the tile's runs need its model too.
 [[macro]]
 name = "thermal_sensor"
+lef = "views/thermal_sensor.lef"
+lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
 model = ["models/thermal_sensor.sv"]
 
 # Port budgets, as fractions of the period (doc/constraints.rst)
 [[timing.port]]
-name = ["key_*"]
+name = ["key_*", "req_pop", "cfg_*", "rst_core_n", "bank_*"]
 modes = ["func"]
-input_pct = [0.0, 65.0]
+input_pct = [10.0, 80.0]
 
 [[timing.port]]
-name = ["req_pop", "cfg_*", "rst_core_n"]
+name = ["req_push_*"]
 modes = ["func"]
-input_pct = [0.0, 70.0]
+output_pct = [0.0, 75.0]
 
 [[timing.port]]
-name = ["bank_*"]
+name = ["req_data", "res_*", "cfg_*"]
 modes = ["func"]
-input_pct = [0.0, 80.0]
+output_pct = [0.0, 70.0]
 
 [[timing.port]]
-name = ["req_push_*", "req_data", "res_*", "cfg_*"]
-modes = ["func"]
-output_pct = [0.0, 65.0]
+name = ["key_*", "req_pop", "bank_*", "cfg_*"]
+modes = ["shift"]
+input_pct = [0.672, 30.0]
+output_pct = [0.0, 30.0]
 
 [[timing.port]]
 name = ["*"]

@@ -58,7 +58,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/scan_stitch.tcl
 export SCAN_SCRIPT = $(COMMON_DIR)/scan.tcl
 
 # placement and routing layers
-export POST_RESIZE_TCL = $(SLICE_DIR)/repair_place.tcl
-export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/place_registers.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/repair_place.tcl
+export PLACE_DENSITY = 0.40
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+include $(SLICE_DIR)/route.mk

@@ -5,6 +5,11 @@ source $::env(SCAN_SCRIPT)
 # are fixed and the stitching needs the flops' places.
 global_placement -density $::env(PLACE_DENSITY)
 
+# The stage registers and bank multiplexers are moved before the chains are
+# stitched, as they will be after the full placement, so that no chain link
+# runs back to where the quick placement had put them.
+source $::env(POST_GLOBAL_PLACE_TCL)
+
 # Order flops in bands of the given height, starting from the band at y
 # start and walking away from it, turning at the end of each band.
 proc slice_walk { flops start band } {

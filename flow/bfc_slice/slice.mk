@@ -3,12 +3,12 @@
 TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 
-# tile views
+# tile views, from the routed tile with its extracted wires
 # Each corner is written in a session of its own, from the flow constraints
 # without their driving cells, which would otherwise be counted into every arc.
 TILE_VIEWS = $(TILE)/views
-TILE_VIEW_DB = $(TILE_RESULTS)/3_place.odb
-TILE_VIEW_LAYOUT = $(TILE)/placed.def
+TILE_VIEW_DB = $(TILE_FINAL_DB)
+TILE_VIEW_LAYOUT = $(TILE_FINAL_DEF)
 VIEW_LIBS_ss = $(SLOW_LIBS)
 VIEW_LIBS_tt = $(TYPICAL_LIBS)
 VIEW_LIBS_ff = $(FAST_LIBS)
@@ -25,8 +25,10 @@ $(TILE_VIEWS)/bfc_tile.lef: $(TILE_VIEW_LAYOUT) flow/common/write_abstract.tcl
 	mkdir -p $(@D)
 	LAYOUT_DB=$(TILE_VIEW_DB) VIEW_LEF=$@ $(PNR_SHELL) flow/common/write_abstract.tcl > $(@:.lef=_lef.log) 2>&1
 
-$(TILE_VIEWS)/bfc_tile_%.lib: $(TILE_VIEW_LAYOUT) $(TILE_VIEWS)/bfc_tile_views.sdc flow/common/write_timing_view.tcl
+$(TILE_VIEWS)/bfc_tile_%.lib: $(TILE_VIEW_LAYOUT) $(TILE_VIEWS)/bfc_tile_views.sdc flow/common/write_timing_view.tcl \
+  $(TILE_FINAL_SPEF_ss) $(TILE_FINAL_SPEF_ff)
 	LAYOUT_DB=$(TILE_VIEW_DB) VIEW_SDC=$(TILE_VIEWS)/bfc_tile_views.sdc VIEW_LIBS="$(VIEW_LIBS_$*) $(SRAM_LIBS)" \
+	VIEW_SPEF=$(TILE_FINAL_SPEF_$*) \
 	VIEW_NAME=bfc_tile_$* VIEW_LIB=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR_SHELL) flow/common/write_timing_view.tcl > $(@:.lib=.log) 2>&1
 
@@ -41,10 +43,10 @@ SLICE_RESULTS = $(SLICE_FLOW)/results/asap7/bfc_slice/base
 SLICE_RUN = $(MAKE) -f $(FLOW_HOME)/Makefile $(PNR_FLOW_ARGS) \
   DESIGN_CONFIG=$(CURDIR)/flow/bfc_slice/config.mk WORK_HOME=$(SLICE_FLOW) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" SLICE_NETLIST=$(CURDIR)/$(SLICE)/synth.v SLICE_SDC=$(CURDIR)/$(SLICE_SDC) \
-  TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) \
+  TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) TILE_GDS=$(CURDIR)/$(TILE)/final.gds \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 SLICE_SCRIPTS = flow/bfc_slice/config.mk $(addprefix flow/bfc_slice/,macros.tcl pins.tcl pdn.tcl keepout.tcl \
-  scan_swap.tcl scan_stitch.tcl repair_place.tcl) flow/common/scan.tcl
+  scan_swap.tcl scan_stitch.tcl place_registers.tcl) flow/common/scan.tcl flow/common/repair_place.tcl
 SLICE_VIEWS = $(TILE_VIEWS)/bfc_tile.lef $(TILE_VIEWS)/bfc_tile_ss.lib $(TILE_VIEWS)/bfc_tile_ff.lib \
   views/thermal_sensor.lef views/thermal_sensor_ss.lib views/thermal_sensor_ff.lib
 
@@ -78,9 +80,11 @@ $(SLICE)/placed.def: $(SLICE)/floorplan.def
 	LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_DEF=$@ $(PNR_SHELL) flow/common/write_def.tcl
 
 # placed timing at the slow corner, with the slow views of the tile and the sensor
-SLICE_TIMING = LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_SDC=$(SLICE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+# in the func mode of the sign-off, whose case analysis and cut scan ports come first
+SLICE_TIMING = LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_SDC="constraints/bfc_slice_func.sdc $(SLICE_SDC)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
   SLOW_LIBS="$(SLOW_LIBS) $(TILE_VIEWS)/bfc_tile_ss.lib views/thermal_sensor_ss.lib"
-$(SLICE)/placed_timing.rpt: $(SLICE)/placed.def
+$(SLICE)/placed_timing.rpt: $(SLICE)/placed.def flow/common/report_timing.tcl
 	$(SLICE_TIMING) $(PNR_SHELL) flow/common/report_timing.tcl > $@
 
 $(SLICE)/placed_paths.rpt: $(SLICE)/placed.def flow/bfc_slice/report_paths.tcl
@@ -107,6 +111,67 @@ $(SLICE)/bumps.toml $(SLICE)/placed_ir.rpt &: $(SLICE)/placed.def flow/bfc_slice
 # constraints and taps of the placed slice, by the sign-off command
 early-slice: $(SLICE)/placed.def
 	signoff run signoff/bfc_slice.toml --early $(SLICE)/placed.def --out $(BUILD)/signoff/bfc_slice.early
+
+# clock tree, with the repair after it
+SLICE_CLOCK_SCRIPTS = flow/bfc_slice/route.mk flow/bfc_slice/cts_pre.tcl flow/bfc_slice/cts_post.tcl
+SLICE_LIBS_slow = $(SLOW_LIBS) $(TILE_VIEWS)/bfc_tile_ss.lib views/thermal_sensor_ss.lib
+SLICE_LIBS_fast = $(FAST_LIBS) $(TILE_VIEWS)/bfc_tile_ff.lib views/thermal_sensor_ff.lib
+SLICE_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SDC=$(SLICE_SDC) CORNER=$* LAYOUT_LIBS="$(SLICE_LIBS_$*)"
+
+.PHONY: cts-slice route-slice final-slice
+cts-slice: $(SLICE)/cts_slow.rpt $(SLICE)/cts_fast.rpt
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE)/placed.def $(SLICE_CLOCK_SCRIPTS)
+	$(SLICE_RUN) do-cts
+
+$(SLICE)/cts_%.rpt: $(SLICE_RESULTS)/4_cts.odb flow/common/report_layout.tcl
+	LAYOUT_DB=$< $(SLICE_REPORT) $(PNR_SHELL) flow/common/report_layout.tcl > $@
+
+# global route, antenna repair, detailed route and fill
+SLICE_ROUTE_SCRIPTS = flow/bfc_slice/route.mk flow/bfc_slice/grt_pre.tcl
+
+route-slice: $(SLICE_RESULTS)/5_route.odb
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_SCRIPTS)
+	$(SLICE_RUN) do-route
+
+# final database, GDS, netlist and parasitics
+SLICE_FINAL_DB = $(SLICE_RESULTS)/6_final.odb
+SLICE_CORNERS = slow fast
+
+final-slice: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.png $(SLICE)/final_slow.rpt \
+  $(SLICE)/final_fast.rpt $(SLICE)/final_route.rpt $(SLICE)/final_scan.rpt
+$(SLICE_FINAL_DB): $(SLICE_RESULTS)/5_route.odb flow/bfc_slice/final_pre.tcl
+	$(SLICE_RUN) do-finish
+
+$(SLICE)/final.def: $(SLICE_FINAL_DB)
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(PNR_SHELL) flow/common/write_def.tcl
+
+$(SLICE)/final.gds: $(SLICE_FINAL_DB) $(TILE)/final.gds
+	$(SLICE_RUN) do-gds
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+$(SLICE)/final.v: $(SLICE_FINAL_DB)
+	cp $(SLICE_RESULTS)/6_final.v $@
+
+$(addprefix $(SLICE)/final_,$(addsuffix .spef,$(SLICE_CORNERS))) &: $(SLICE_FINAL_DB) flow/common/extract.tcl
+	LAYOUT_DB=$< LAYOUT_SPEF=$(SLICE)/final CORNERS="$(SLICE_CORNERS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(PNR_SHELL) flow/common/extract.tcl > $(SLICE)/final_extract.log
+
+$(SLICE)/final_slow.rpt $(SLICE)/final_fast.rpt: $(SLICE)/final_%.rpt: $(SLICE_FINAL_DB) $(SLICE)/final_%.spef \
+  flow/common/report_layout.tcl
+	LAYOUT_DB=$< $(SLICE_REPORT) LAYOUT_SPEF=$(SLICE)/final_$*.spef $(PNR_SHELL) flow/common/report_layout.tcl > $@
+
+$(SLICE)/final_route.rpt: $(SLICE_FINAL_DB) flow/common/report_route.tcl
+	LAYOUT_DB=$< ROUTE_REPORTS=$(SLICE_FLOW)/reports/asap7/bfc_slice/base ANTENNA_REPORT=$(SLICE)/final_antennas.rpt \
+	$(PNR_SHELL) flow/common/report_route.tcl > $@
+
+$(SLICE)/final_scan.rpt: $(SLICE_FINAL_DB)
+	LAYOUT_DB=$< $(PNR_SHELL) flow/common/check_scan.tcl > $@
+
+$(SLICE)/final.png: LAYOUT_VIEW = cells
+$(SLICE)/final.png: $(SLICE)/final.def
+	LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TILE_VIEWS)/bfc_tile.lef views/thermal_sensor.lef" LAYOUT_DEF=$< \
+	LAYOUT_IMAGE=$@ LAYOUT_VIEW=$(LAYOUT_VIEW) LAYOUT_WIDTH=4000 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl > $@.log 2>&1
 
 clean-slice:
 	rm -rf $(SLICE)

@@ -35,7 +35,7 @@ export PIN_LAYER = M5
 
 # power grid
 export PDN_TCL = $(TILE_DIR)/pdn.tcl
-export PDN_M5_WIDTH = 0.12
+export PDN_M5_WIDTH = 0.216
 export PDN_M5_SPACING = 0.072
 export PDN_M5_PITCH = 10.8
 export PDN_M5_OFFSET = 5.4
@@ -52,5 +52,9 @@ export SCAN_CHAINS = 2
 
 # placement and routing layers
 export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(COMMON_DIR)/repair_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# clock tree, routing and the final stage
+include $(TILE_DIR)/route.mk

@@ -3,7 +3,9 @@ foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_DB)
-read_sdc $::env(LAYOUT_SDC)
+foreach sdc $::env(LAYOUT_SDC) {
+  read_sdc $sdc
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,0 +1,4 @@
+# Clock wires on M5
+# The platform prices clock wires at 51 ohm/um, nearly three times what M5
+# has, and the trunk and branches are routed on M4 to M7.
+set_wire_rc -clock -layer M5

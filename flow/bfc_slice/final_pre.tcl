@@ -1,0 +1,4 @@
+# Supply mesh resistance
+# M8 and M9 values from the kit's extraction rules
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

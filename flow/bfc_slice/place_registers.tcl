@@ -1,0 +1,232 @@
+# Stage registers between the spine and the tiles
+# Global placement leaves a stage register beside the end of its path that
+# has more pins, so one cycle of the stage gets nearly the whole distance. We
+# move each of these registers, with the inverter on its output, to the middle
+# of the box around its data source and its loads, and let the legalizer take
+# it from there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set stage_patterns {
+  u_key_transport.g_lane*.transport_*
+  u_request_crossbar.g_lane*.transport_*
+  u_result_crossbar.carried_*
+  cfg_bus_*
+  core_reset_n*
+  key_reset_n*
+  tile_reset_n*
+}
+
+proc is_repeater { inst } {
+  return [regexp {^(INV|BUF)} [[$inst getMaster] getName]]
+}
+
+proc iterm_xy { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc bterm_xy { bterm } {
+  set box [$bterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc db_insts { pattern } {
+  return [lmap cell [get_cells $pattern] { sta::sta_to_db_inst $cell }]
+}
+
+# points that a net's loads stand at, seen through up to three levels of
+# repeaters; scan inputs left out
+proc load_points { net repeaters_name { depth 0 } } {
+  upvar $repeaters_name repeaters
+  set points {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set mterm [[$iterm getMTerm] getName]
+    if { $mterm in {SI SE} } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_repeater $inst] && $depth < 3 } {
+      lappend repeaters $inst
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+          lappend points {*}[load_points [$out getNet] repeaters [expr { $depth + 1 }]]
+        }
+      }
+    } else {
+      lappend points [iterm_xy $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend points [bterm_xy $bterm]
+  }
+  return $points
+}
+
+proc source_point { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [iterm_xy $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [bterm_xy $bterm]
+  }
+  return {}
+}
+
+# Bank multiplexers
+# Global placement packs all eight banks' multiplexers into one block north
+# of the sensor, where their 2,640 inputs and 2,640 outputs overflow every
+# layer. Each bank's multiplexer, with its select register and its bank
+# transport register, goes to the middle of the way from the broadcast
+# registers to its tile's bank pins, which also splits that way into two
+# equal hops.
+proc fanin_cone { inst cone_name depth } {
+  upvar $cone_name cone
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    if { [[$iterm getNet] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {SI SE} } {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if { [$master isSequential] || [$master isBlock] || [dict exists $cone $source] } {
+        continue
+      }
+      dict set cone $source 1
+      if { $depth < 12 } {
+        fanin_cone $source cone [expr { $depth + 1 }]
+      }
+    }
+  }
+}
+
+proc centre { points } {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [list [expr { [tcl::mathop::+ {*}$xs] / double([llength $xs]) }] \
+    [expr { [tcl::mathop::+ {*}$ys] / double([llength $ys]) }]]
+}
+
+set broadcast [centre [lmap inst [db_insts u_request_crossbar.g_lane*.held_request*] { $inst getLocation }]]
+set owner {}
+set bank_cells {}
+for { set bank 0 } { $bank < 8 } { incr bank } {
+  set cone {}
+  set registers [db_insts u_request_crossbar.g_bank\[$bank\].*]
+  set outputs {}
+  foreach inst $registers {
+    if { [[$inst getMaster] isSequential] } {
+      fanin_cone $inst cone 0
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+          load_points [$iterm getNet] outputs
+        }
+      }
+    }
+  }
+  lappend registers {*}$outputs
+  dict for {inst flag} $cone {
+    dict lappend owner $inst $bank
+  }
+  dict set bank_cells $bank $registers
+}
+dict for {inst banks} $owner {
+  if { [llength $banks] == 1 } {
+    dict lappend bank_cells [lindex $banks 0] $inst
+  }
+}
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "bfc_tile" && [regexp {(\d+)\D*$} [$inst getName] -> lane] } {
+    dict set tiles $lane $inst
+  }
+}
+for { set bank 0 } { $bank < 8 } { incr bank } {
+  set pins {}
+  foreach iterm [[dict get $tiles $bank] getITerms] {
+    if { [string match bank_req* [[$iterm getMTerm] getName]] } {
+      lappend pins [iterm_xy $iterm]
+    }
+  }
+  lassign [centre $pins] pin_x pin_y
+  lassign $broadcast from_x from_y
+  set cells [lsort -unique [dict get $bank_cells $bank]]
+  lassign [centre [lmap inst $cells { $inst getLocation }]] cell_x cell_y
+  set shift_x [expr { ($from_x + $pin_x) / 2 - $cell_x }]
+  set shift_y [expr { ($from_y + $pin_y) / 2 - $cell_y }]
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set x [expr { max([$core xMin], min($x + $shift_x, [$core xMax] - [[$inst getMaster] getWidth])) }]
+    set y [expr { max([$core yMin], min($y + $shift_y, [$core yMax] - [[$inst getMaster] getHeight])) }]
+    $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  }
+  puts [format "Bank %d multiplexer: %d cells moved by (%.0f, %.0f) um" $bank [llength $cells] \
+    [expr { $shift_x / $dbu }] [expr { $shift_y / $dbu }]]
+}
+
+set moves {}
+foreach pattern $stage_patterns {
+  foreach inst [db_insts $pattern] {
+    if { ![[$inst getMaster] isSequential] } {
+      continue
+    }
+    set points {}
+    set repeaters {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set name [[$iterm getMTerm] getName]
+      if { $name eq "D" } {
+        set point [source_point $net]
+        if { $point ne {} } {
+          lappend points $point
+        }
+      } elseif { [$iterm isOutputSignal] } {
+        lappend points {*}[load_points $net repeaters]
+      }
+    }
+    if { [llength $points] < 2 } {
+      continue
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+    set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+    set x [expr { max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth])) }]
+    set y [expr { max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight])) }]
+    lappend moves $inst $x $y
+    foreach repeater $repeaters {
+      lappend moves $repeater $x $y
+    }
+  }
+}
+
+set moved 0
+set distance 0.0
+foreach {inst x y} $moves {
+  lassign [$inst getLocation] old_x old_y
+  set distance [expr { $distance + (abs($x - $old_x) + abs($y - $old_y)) / double($dbu) }]
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts [format "Stage registers: moved %d cells, %.0f um on average" $moved \
+  [expr { $moved ? $distance / $moved : 0 }]]

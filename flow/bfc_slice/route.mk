@@ -1,0 +1,29 @@
+# bfc_slice after placement, from the clock tree to the GDS
+
+# clock tree
+# The tiles' clock pins are sinks with the insertion delay of their timing
+# views, so the tree drives each tile pin early by that much.
+export PRE_CTS_TCL = $(SLICE_DIR)/cts_pre.tcl
+export CTS_ARGS = -max_skew 20 -buf_list "$(CTS_BUFFERS)"
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# The flow drops SDC_FILE before the tree, so the repair after it reads the
+# copy of the constraints that the run started from.
+export SLICE_REPAIR_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# routing, antennas and fill
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# final stage
+# M8 and M9 carry only the supply mesh, and the platform gives them no
+# resistance, which stops the drop analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(SLICE_DIR)/final_pre.tcl
+export ADDITIONAL_GDS = $(TILE_GDS)
+# The sensor is a black box without a layout, and the tile's SRAMs have none
+# either, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = (thermal_sensor|fakeram_256x(128|64))
