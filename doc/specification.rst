@@ -388,8 +388,8 @@ Request crossbar and banks
 ==========================
 
 The request crossbar has a 9:1 multiplexer for each bank, placed in the spine
-near the broadcast registers, whose inputs are the eight broadcast registers
-and the table engine's slot. The select says lane ``l``, a table slot, or
+halfway to the bank's tile, whose inputs are the eight broadcast registers (the
+copies on the bank's side of the middle) and the table engine's slot. The select says lane ``l``, a table slot, or
 nothing. The multiplexer feeds the bank's transport register (``G + 4``), which
 holds valid, table slot and the 330-bit request and drives the bank input
 register in the tile (``G + 5``). The request part of the transport register
@@ -548,8 +548,11 @@ M7, and M8 and M9 carry power.
 Every tile pin lies on the tile's spine edge. Over a tile only M7 is free for
 the slice, and M7 is vertical, so every west-to-east wire runs in the spine on
 M2, M4 and M6. The eight 330-bit broadcast buses cross every cut of the spine.
-The broadcast registers, the bank multiplexers and their select registers
-sit together near the middle of the slice. A request takes one cycle from its
+The broadcast registers sit near the middle of the slice, each held twice,
+once for the banks of the two west tile columns and once for the two east
+ones, so that a request crosses the middle of the spine only once. Each bank's
+multiplexer and its select register sit halfway from the broadcast registers
+to the bank's tile. A request takes one cycle from its
 tile to the launch transport register, one to the broadcast register, one
 through the multiplexer into the bank transport register and one from there to
 the bank, because a hop of 745 um from an end tile would miss the period by

@@ -3,7 +3,9 @@
 // the slice at G + 2 and broadcast from the middle of the spine at G + 3.
 // Each bank's multiplexer selects one broadcast register by a select that is
 // registered beside it at G + 3, and the bank transport register takes the
-// chosen request at G + 4 on its way to the bank.
+// chosen request at G + 4 on its way to the bank. The broadcast register is
+// held twice, once for the banks of the west tile columns and once for the
+// east ones, so that each request crosses the middle of the spine only once.
 module bfc_request_crossbar
   import bfc_pkg::*;
 (
@@ -23,7 +25,8 @@ module bfc_request_crossbar
   output logic [REQ_BITS*LANES-1:0]  bank_request
 );
 
-  logic [REQ_BITS-1:0] broadcast [LANES];
+  logic [REQ_BITS-1:0] broadcast_west [LANES];
+  logic [REQ_BITS-1:0] broadcast_east [LANES];
 
   // launch transport and broadcast registers
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -32,7 +35,8 @@ module bfc_request_crossbar
     logic                transport_clk;
     logic                broadcast_clk;
     logic [REQ_BITS-1:0] transport_request;
-    logic [REQ_BITS-1:0] held_request;
+    logic [REQ_BITS-1:0] held_west;
+    logic [REQ_BITS-1:0] held_east;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -64,10 +68,12 @@ module bfc_request_crossbar
     );
 
     always_ff @(posedge broadcast_clk) begin
-      held_request <= transport_request;
+      held_west <= transport_request;
+      held_east <= transport_request;
     end
 
-    assign broadcast[l] = held_request;
+    assign broadcast_west[l] = held_west;
+    assign broadcast_east[l] = held_east;
   end
 
   // bank multiplexers
@@ -120,10 +126,17 @@ module bfc_request_crossbar
       end
     end
 
+    // Tile j stands in column j mod LANES/2 of its row, and the first half
+    // of the columns is west of the middle.
     always_comb begin
       selected = '0;
       for (int l = 0; l < LANES; l++) begin
-        selected = selected | (broadcast[l] & {REQ_BITS{lane_select[l]}});
+        if ((j % (LANES / 2)) < LANES / 4) begin
+          selected = selected | (broadcast_west[l] & {REQ_BITS{lane_select[l]}});
+        end
+        else begin
+          selected = selected | (broadcast_east[l] & {REQ_BITS{lane_select[l]}});
+        end
       end
     end
 
