@@ -204,6 +204,7 @@ clean-tile:
 include flow/bfc_slice/slice.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/equiv.mk
 
 # continuous integration, the README's test command
 .PHONY: ci

@@ -61,6 +61,10 @@ step scan-shift make scan-shift
 step reset-known make reset-known
 step scan-test python3 -m pytest -q tests/test_scan_shift.py
 
+# equivalence of each routed netlist with the RTL
+step equiv make -k equiv
+step equiv-test python3 -m pytest -q tests/test_equiv.py
+
 # targets that the sign-off leaves out, on the routed levels
 miss targets make -k check-targets
 
