@@ -29,9 +29,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_test]
 set timed_inputs [get_ports {rst_core_n scan_in* key_* req_pop bank_* cfg_load cfg_write cfg_mem* cfg_row* cfg_part* cfg_wdata*}]
 set_input_delay {*}$outside -max [expr {0.30 * $period}] $timed_inputs
-set_input_delay {*}$outside -min 0 [get_ports {rst_core_n scan_in*}]
-# The mission inputs come from slice registers in shift too, with the same
-# least delay as in func, 10% of the core clock's period.
-set_input_delay {*}$outside -min 67.2 [get_ports {key_* req_pop bank_* cfg_load cfg_write cfg_mem* cfg_row* cfg_part* cfg_wdata*}]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# The mission inputs and the reset come from slice registers in shift too,
+# with the same least delay as in func, 10% of the core clock's period.
+set_input_delay {*}$outside -min 67.2 [get_ports {rst_core_n key_* req_pop bank_* cfg_load cfg_write cfg_mem* cfg_row* cfg_part* cfg_wdata*}]
 set_output_delay {*}$outside -max [expr {0.30 * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs

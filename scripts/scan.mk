@@ -1,4 +1,4 @@
-# Scan shift through every chain of both placed levels, and the slice's reset
+# Scan shift through every chain of both routed levels, and the slice's reset
 # from an unknown state, in the four-state simulator
 
 SCAN_BUILD = $(BUILD)/scan
@@ -8,11 +8,11 @@ SCAN_RUN = THREADS=$(THREADS) python3 scripts/scan_shift.py
 scan-shift: scan-shift-tile scan-shift-slice
 
 scan-shift-tile:
-	$(SCAN_RUN) --out $(SCAN_BUILD)/bfc_tile shift bfc_tile --tile-db $(TILE_RESULTS)/3_place.odb
+	$(SCAN_RUN) --out $(SCAN_BUILD)/bfc_tile shift bfc_tile --tile-db $(TILE_FINAL_DB)
 
 scan-shift-slice:
-	$(SCAN_RUN) --out $(SCAN_BUILD)/bfc_slice shift bfc_slice --db $(SLICE_RESULTS)/3_place.odb \
-	  --tile-db $(TILE_RESULTS)/3_place.odb
+	$(SCAN_RUN) --out $(SCAN_BUILD)/bfc_slice shift bfc_slice --db $(SLICE_FINAL_DB) \
+	  --tile-db $(TILE_FINAL_DB)
 
 # both pulses together, then each domain's reset ending before the other's starts
 reset-known:

@@ -48,7 +48,7 @@ modes = ["func"]
 output_pct = [0.0, 70.0]
 
 [[timing.port]]
-name = ["key_*", "req_pop", "bank_*", "cfg_*"]
+name = ["key_*", "req_pop", "bank_*", "cfg_*", "rst_core_n"]
 modes = ["shift"]
 input_pct = [0.672, 30.0]
 output_pct = [0.0, 30.0]

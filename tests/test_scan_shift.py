@@ -9,8 +9,8 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "scan_shift.py"
-TILE_DB = ROOT / "build/bfc_tile/flow/results/asap7/bfc_tile/base/3_place.odb"
-SLICE_DB = ROOT / "build/bfc_slice/flow/results/asap7/bfc_slice/base/3_place.odb"
+TILE_DB = ROOT / "build/bfc_tile/flow/results/asap7/bfc_tile/eco/6_final.odb"
+SLICE_DB = ROOT / "build/bfc_slice/flow/results/asap7/bfc_slice/base/6_final.odb"
 
 
 def scan(out, *words):

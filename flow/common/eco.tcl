@@ -63,6 +63,32 @@ proc eco_snapshot { } {
 # repair, with the unchanged cells held in place while the new ones are legalized
 remove_fillers
 lassign [eco_snapshot] cells_before nets_before
+
+# Port buffers
+# The sign-off wants a buffer between every input and the logic behind it,
+# and an earlier repair can leave an input driving a register directly.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+      set bare 1
+    }
+  }
+  if { $bare } {
+    set box [$bterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]] \
+      -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+}
+puts "ECO: $port_buffers inputs got a port buffer"
 global_route -start_incremental
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

@@ -1,3 +1,12 @@
-# Netlist of a placed layout, with its scan chains, for gate-level runs
+# Netlist of a layout, with its scan chains, for gate-level runs
+# Fill, decap, tap and end cells have no logic and no simulation model.
 read_db $::env(NETLIST_DB)
-write_verilog $::env(NETLIST_OUT)
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]] } {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(NETLIST_OUT)
