@@ -24,3 +24,6 @@ PNR_SHELL = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
 # settings of the router's own, sourced by the flow's repair hooks
 export PNR_SETTINGS = $(CURDIR)/tools/pnr_settings.tcl
+
+# the router's deadline for a detailed route that does not converge
+export PNR_ROUTE_DEADLINE = $(CURDIR)/tools/hooks/route_deadline.tcl
