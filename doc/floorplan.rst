@@ -298,7 +298,7 @@ die centre.
    +----------+--+----------+--+----------+--+----------+
    |  tile 4  |  |  tile 5  |  |  tile 6  |  |  tile 7  |   MX, pins down
    +----------+--+----------+--+----------+--+----------+
-   | key_*      spine, 207.36 um                  res_* |
+   | key_*      spine, 261.36 um                  res_* |
    | west       allocator, crossbars,              east |
    |            register block   [sensor + halo]        |
    +----------+--+----------+--+----------+--+----------+
@@ -353,17 +353,24 @@ In the spine M2 has six free tracks a row (22.2 a micron), M4 20.8 and M6
 15.6, together 58.6 tracks a micron, of which global routing counts 75% after
 the platform's adjustment, 44 a micron. Beside the sensor 48 of the spine's
 height are closed below M7. For that cut to stay at 80% the spine needs
-48 + 5,500 / (44 x 0.8) = 204 um. We drew 207.36 (768 rows), so every other cut
-stays under 60% by the same count. The die is 853.524 x 420.12, 2.03 times as
-wide as tall.
+48 + 5,500 / (44 x 0.8) = 204 um, and we first drew 207.36 (768 rows).
+
+The first global route of the slice (``runs/slice-route-1``) found 7,464
+nets across that cut, against 6,551 tracks at the flow's adjustments. The
+broadcast alone took 3,935, because its repeater trees crossed the middle
+more than once. With the broadcast register held twice, once for each half
+of the banks, the plan's count holds again, and the spine grew by 54 um (200
+rows) to 261.36 um, which gives the router about 2,200 more tracks at every
+cut, about 60% use at the cut beside the sensor. The die is 853.524 x
+474.12, 1.80 times as wide as tall.
 
 =================== ============================== =====================
 Outline             Lower left                     Upper right
 =================== ============================== =====================
-die                 (0, 0)                         (853.524, 420.12)
-core                (2.16, 2.16)                   (851.364, 417.96)
-spine               (2.16, 106.38)                 (851.364, 313.74)
-central channel     (421.092, 313.74)              (432.432, 420.12)
+die                 (0, 0)                         (853.524, 474.12)
+core                (2.16, 2.16)                   (851.364, 471.96)
+spine               (2.16, 106.38)                 (851.364, 367.74)
+central channel     (421.092, 367.74)              (432.432, 474.12)
 =================== ============================== =====================
 
 Tiles and sensor
@@ -376,24 +383,24 @@ Instance        Orientation   Lower left               Upper right
 ``u_tile[1]``   R0            (217.296, 2.16)          (421.092, 106.38)
 ``u_tile[2]``   R0            (432.432, 2.16)          (636.228, 106.38)
 ``u_tile[3]``   R0            (647.568, 2.16)          (851.364, 106.38)
-``u_tile[4]``   MX            (2.16, 313.74)           (205.956, 417.96)
-``u_tile[5]``   MX            (217.296, 313.74)        (421.092, 417.96)
-``u_tile[6]``   MX            (432.432, 313.74)        (636.228, 417.96)
-``u_tile[7]``   MX            (647.568, 313.74)        (851.364, 417.96)
-``u_sensor``    R0            (406.752, 174.048)       (446.752, 214.048)
+``u_tile[4]``   MX            (2.16, 367.74)           (205.956, 471.96)
+``u_tile[5]``   MX            (217.296, 367.74)        (421.092, 471.96)
+``u_tile[6]``   MX            (432.432, 367.74)        (636.228, 471.96)
+``u_tile[7]``   MX            (647.568, 367.74)        (851.364, 471.96)
+``u_sensor``    R0            (406.752, 201.072)       (446.752, 241.072)
 =============== ============= ======================== =====================
 
-The sensor's centre (426.752, 194.048) lies 16.0 south of the die centre
-(426.762, 210.06). Its lower left corner is snapped to 0.048, so its M4 pins
+The sensor's centre (426.752, 221.072) lies 16.0 south of the die centre
+(426.762, 237.06). Its lower left corner is snapped to 0.048, so its M4 pins
 lie on tracks. Its pins face west, where the placer puts the sensor interface
-(at about (392, 286), beside the register block).
+(beside the register block).
 
-The keep-out is the 48 um box from (402.752, 170.048) to (450.752, 218.048).
+The keep-out is the 48 um box from (402.752, 197.072) to (450.752, 245.072).
 No cell may stand in it, which a placement blockage over the box ensures, and
 the rows stop 6 (in x) and 4 (in y) short of every macro, so the box also holds
 no rail. No net but the sensor's own may enter it below M7. Routing
 obstructions on M1 to M6 cover the whole box, except on M4 a strip of the
-west halo in front of the pins, from y 190.156 to 197.420 (half a micron
+west halo in front of the pins, from y 217.180 to 224.444 (half a micron
 beyond the first and last pin). The strip ends at the sensor, whose own
 obstruction closes M4 over its body, and M3 and M5 are closed above and below
 it, so a wire that enters the strip cannot leave it elsewhere. Only the
@@ -415,8 +422,8 @@ straps.
 =============== ===== ============================== ==========================
 Group           Pins  Where                          Layers
 =============== ===== ============================== ==========================
-``key_*``       2,384 west edge, y 106.38 to 313.74, M4 and M6, alternating
-                      eight bands of 25.92 in lane
+``key_*``       2,384 west edge, y 106.38 to 367.74, M4 and M6, alternating
+                      eight bands of 32.67 in lane
                       order from the south
 ``res_*``       176   east edge, the same bands      M4 and M6, alternating
 north ports     156   north edge, central channel    M3, M5 and M7, in turn

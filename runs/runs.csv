@@ -40,3 +40,11 @@ slice-place-12,2026-12-24,7e9b0e1+,bfc_slice,place,-143.1,-28901.6,20.9,,,,
 slice-place-13,2026-12-24,7e9b0e1+,bfc_slice,place,-176.1,-8410.0,22.8,,,,
 tile-route-9,2026-12-24,7e9b0e1+,bfc_tile,eco,-10.0,-205.2,13.8,,0,,
 tile-route-10,2026-12-24,7e9b0e1+,bfc_tile,eco,-2.8,-5.3,21.8,37,0,13793,32706
+slice-route-1,2026-12-24,f41f2ea+,bfc_slice,cts,,,,1266,,,
+slice-route-2,2026-12-24,f41f2ea+,bfc_slice,cts,,,,42219,,,
+slice-route-3,2026-12-24,f038b29+,bfc_slice,cts,,,,57830,,,
+tile-route-11,2026-12-24,f038b29+,bfc_tile,eco,-2.7,-4.7,27.9,37,0,13793,32707
+slice-route-4,2026-12-24,f038b29+,bfc_slice,cts,,,,5569,,,
+tile-route-12,2026-12-24,7f9b6ad+,bfc_tile,eco,-29.4,-409.0,21.9,,0,,
+slice-route-5,2026-12-24,7f9b6ad+,bfc_slice,cts,,,,23,,,
+slice-route-6,2026-12-24,7f9b6ad+,bfc_slice,route,,,,26,36458,,

@@ -56,6 +56,11 @@ step early-slice signoff run signoff/bfc_slice.toml --early build/bfc_slice/plac
 step floorplan make check-floorplan
 step floorplan-test python3 -m pytest -q tests/test_check_floorplan.py
 
+# the routed levels: constraints, macros, supplies, routes and slack; what
+# fails there must stand in signoff/pending
+step layout-tile signoff run signoff/bfc_tile.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,electrical,slack --out build/signoff/ci/bfc_tile.layout
+step layout-slice signoff run signoff/bfc_slice.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,electrical,slack --out build/signoff/ci/bfc_slice.layout
+
 # scan shift through every chain, and the reset from an unknown state
 step scan-shift make scan-shift
 step reset-known make reset-known

@@ -22,8 +22,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/bfc_tile_ss.lib $(SEN
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/bfc_tile_ff.lib $(SENSOR_VIEWS)/thermal_sensor_ff.lib
 
 # floorplan, derived in doc/floorplan.rst
-export DIE_AREA = 0 0 853.524 420.12
-export CORE_AREA = 2.16 2.16 851.364 417.96
+export DIE_AREA = 0 0 853.524 474.12
+export CORE_AREA = 2.16 2.16 851.364 471.96
 export TILE_CHANNEL = 11.34
 export SENSOR_SOUTH = 16
 export SENSOR_HALO = 4

@@ -10,7 +10,6 @@ set core [$block getCoreArea]
 
 set stage_patterns {
   u_key_transport.g_lane*.transport_*
-  u_request_crossbar.g_lane*.transport_*
   u_result_crossbar.carried_*
   cfg_bus_*
   core_reset_n*
@@ -122,7 +121,20 @@ proc centre { points } {
     [expr { [tcl::mathop::+ {*}$ys] / double([llength $ys]) }]]
 }
 
-set broadcast [centre [lmap inst [db_insts u_request_crossbar.g_lane*.held_request*] { $inst getLocation }]]
+set broadcast [centre [lmap inst [db_insts u_request_crossbar.g_lane*.held_*] { $inst getLocation }]]
+
+# Below M7 the sensor's keep-out closes the middle of the spine, and every
+# wire from one half of the slice to the other squeezes past it. A bank's
+# multiplexer therefore stands halfway from the keep-out's edge on its own
+# side to its tile, so that only the requests from the far half cross.
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "thermal_sensor" } {
+    set sensor_box [$inst getBBox]
+  }
+}
+set halo [expr { $::env(SENSOR_HALO) * $dbu }]
+set keepout_lx [expr { [$sensor_box xMin] - $halo }]
+set keepout_ux [expr { [$sensor_box xMax] + $halo }]
 set owner {}
 set bank_cells {}
 for { set bank 0 } { $bank < 8 } { incr bank } {
@@ -166,6 +178,11 @@ for { set bank 0 } { $bank < 8 } { incr bank } {
   }
   lassign [centre $pins] pin_x pin_y
   lassign $broadcast from_x from_y
+  if { $pin_x < $keepout_lx } {
+    set from_x $keepout_lx
+  } else {
+    set from_x $keepout_ux
+  }
   set cells [lsort -unique [dict get $bank_cells $bank]]
   lassign [centre [lmap inst $cells { $inst getLocation }]] cell_x cell_y
   set shift_x [expr { ($from_x + $pin_x) / 2 - $cell_x }]
@@ -178,6 +195,68 @@ for { set bank 0 } { $bank < 8 } { incr bank } {
   }
   puts [format "Bank %d multiplexer: %d cells moved by (%.0f, %.0f) um" $bank [llength $cells] \
     [expr { $shift_x / $dbu }] [expr { $shift_y / $dbu }]]
+}
+
+# The copies of the broadcast registers on each side go, as one group, to
+# the centre of the multiplexers that they feed, so that the request crosses
+# the middle once, on its way to the far copy, and the copies' repeater trees
+# do not cross it again. Groups keep the spread that global placement gave
+# them, since a group drawn to a point would leave a block too dense to route.
+proc translate_group { cells x y } {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [centre [lmap inst $cells { $inst getLocation }]] cell_x cell_y
+  foreach inst $cells {
+    lassign [$inst getLocation] old_x old_y
+    set new_x [expr { max([$core xMin], min($old_x + $x - $cell_x, [$core xMax] - [[$inst getMaster] getWidth])) }]
+    set new_y [expr { max([$core yMin], min($old_y + $y - $cell_y, [$core yMax] - [[$inst getMaster] getHeight])) }]
+    $inst setLocation [expr { int($new_x) }] [expr { int($new_y) }]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+foreach side {west east} {
+  set cells {}
+  set points {}
+  foreach inst [db_insts u_request_crossbar.g_lane*.held_$side*] {
+    set repeaters {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend points {*}[load_points [$iterm getNet] repeaters]
+      }
+    }
+    lappend cells $inst {*}$repeaters
+  }
+  lassign [centre $points] x y
+  translate_group [lsort -unique $cells] $x $y
+}
+
+# A lane's launch transport register stands halfway from its tile to the
+# broadcast copy on its own side. Only the way to the far copy crosses the
+# middle.
+set west_copies [centre [lmap inst [db_insts u_request_crossbar.g_lane*.held_west*] { $inst getLocation }]]
+set east_copies [centre [lmap inst [db_insts u_request_crossbar.g_lane*.held_east*] { $inst getLocation }]]
+dict for {lane tile_inst} $tiles {
+  set pins {}
+  foreach iterm [$tile_inst getITerms] {
+    if { [string match req_data* [[$iterm getMTerm] getName]] } {
+      lappend pins [iterm_xy $iterm]
+    }
+  }
+  lassign [centre $pins] pin_x pin_y
+  lassign [expr { $pin_x < $keepout_lx ? $west_copies : $east_copies }] copy_x copy_y
+  set x [expr { ($pin_x + $copy_x) / 2 }]
+  set y [expr { ($pin_y + $copy_y) / 2 }]
+  set cells {}
+  foreach inst [db_insts u_request_crossbar.g_lane\[$lane\].transport_*] {
+    set repeaters {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        load_points [$iterm getNet] repeaters
+      }
+    }
+    lappend cells $inst {*}$repeaters
+  }
+  translate_group [lsort -unique $cells] $x $y
 }
 
 set moves {}

@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
       }
     }
     set bank($lane) [list [expr { $x / $count / $dbu }] [expr { $y / $count / $dbu }]]
-  } elseif { [regexp {u_request_crossbar\.g_lane\\?\[(\d+)\\?\]\.held_request} $name -> lane] } {
+  } elseif { [regexp {u_request_crossbar\.g_lane\\?\[(\d+)\\?\]\.held_} $name -> lane] } {
     lassign [$inst getLocation] px py
     lappend registers($lane) [list [expr { $px / double($dbu) }] [expr { $py / double($dbu) }]]
   }

@@ -161,7 +161,8 @@ $(SLICE)/final_slow.rpt $(SLICE)/final_fast.rpt: $(SLICE)/final_%.rpt: $(SLICE_F
 	LAYOUT_DB=$< $(SLICE_REPORT) LAYOUT_SPEF=$(SLICE)/final_$*.spef $(PNR_SHELL) flow/common/report_layout.tcl > $@
 
 $(SLICE)/final_route.rpt: $(SLICE_FINAL_DB) flow/common/report_route.tcl
-	LAYOUT_DB=$< ROUTE_REPORTS=$(SLICE_FLOW)/reports/asap7/bfc_slice/base ANTENNA_REPORT=$(SLICE)/final_antennas.rpt \
+	LAYOUT_DB=$< ROUTE_CONGESTION=$(SLICE_FLOW)/reports/asap7/bfc_slice/base/congestion.rpt \
+	ROUTE_DRC=$(SLICE_FLOW)/reports/asap7/bfc_slice/base/5_route_drc.rpt ANTENNA_REPORT=$(SLICE)/final_antennas.rpt \
 	$(PNR_SHELL) flow/common/report_route.tcl > $@
 
 $(SLICE)/final_scan.rpt: $(SLICE_FINAL_DB)
@@ -172,6 +173,20 @@ $(SLICE)/final.png: $(SLICE)/final.def
 	LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TILE_VIEWS)/bfc_tile.lef views/thermal_sensor.lef" LAYOUT_DEF=$< \
 	LAYOUT_IMAGE=$@ LAYOUT_VIEW=$(LAYOUT_VIEW) LAYOUT_WIDTH=4000 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl > $@.log 2>&1
+
+# flat timing across both levels, with each tile copy's parasitics, one corner a session
+.PHONY: flat-timing
+flat-timing: $(SLICE)/flat_slow.rpt $(SLICE)/flat_fast.rpt
+$(SLICE)/flat_slow.rpt $(SLICE)/flat_fast.rpt: $(SLICE)/flat_%.rpt: $(SLICE)/final.v $(SLICE)/final_%.spef \
+  $(TILE)/final.v $(TILE)/final_%.spef flow/bfc_slice/flat_timing.tcl
+	FLAT_LIBS="$(SLICE_CELL_LIBS_$*) $(SRAM_LIBS) views/thermal_sensor_$(SENSOR_CORNER_$*).lib" \
+	TILE_NETLIST=$(TILE)/final.v SLICE_NETLIST=$(SLICE)/final.v TILE_SPEF=$(TILE)/final_$*.spef \
+	SLICE_SPEF=$(SLICE)/final_$*.spef FLAT_SDC="constraints/bfc_slice_func.sdc $(SLICE_SDC)" CORNER=$* \
+	$(PNR_SHELL) flow/bfc_slice/flat_timing.tcl > $@
+SLICE_CELL_LIBS_slow = $(SLOW_LIBS)
+SLICE_CELL_LIBS_fast = $(FAST_LIBS)
+SENSOR_CORNER_slow = ss
+SENSOR_CORNER_fast = ff
 
 clean-slice:
 	rm -rf $(SLICE)

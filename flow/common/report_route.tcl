@@ -3,10 +3,11 @@ read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 
 # Congestion and DRC markers, counted from the reports of the global and
-# detailed route. An empty or missing report counts as none.
+# detailed route. The routers write an empty report when there is nothing to
+# tell, so a missing one is an error.
 proc count_markers { path pattern } {
   if { ![file exists $path] } {
-    return 0
+    error "no report at $path"
   }
   set count 0
   set file [open $path]
