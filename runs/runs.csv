@@ -48,3 +48,4 @@ slice-route-4,2026-12-24,f038b29+,bfc_slice,cts,,,,5569,,,
 tile-route-12,2026-12-24,7f9b6ad+,bfc_tile,eco,-29.4,-409.0,21.9,,0,,
 slice-route-5,2026-12-24,7f9b6ad+,bfc_slice,cts,,,,23,,,
 slice-route-6,2026-12-24,7f9b6ad+,bfc_slice,route,,,,26,36458,,
+slice-route-7,2026-12-24,db18fdd+,bfc_slice,route,,,,26,69369,,

@@ -1,5 +1,6 @@
 include = "signoff/bfc_slice.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/bfc_slice/synth.v"

@@ -129,9 +129,16 @@ $(SLICE)/cts_%.rpt: $(SLICE_RESULTS)/4_cts.odb flow/common/report_layout.tcl
 # global route, antenna repair, detailed route and fill
 SLICE_ROUTE_SCRIPTS = flow/bfc_slice/route.mk flow/bfc_slice/grt_pre.tcl
 
+# The detailed route does not close yet (runs/slice-route-6). It stops at the
+# router's deadline and keeps its database, which the flow's check for open
+# nets would otherwise throw away, and the steps after it go on from there.
+# The open nets and the router's markers fail in the sign-off.
 route-slice: $(SLICE_RESULTS)/5_route.odb
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_SCRIPTS)
-	$(SLICE_RUN) do-route
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_SCRIPTS) flow/bfc_slice/drt_post.tcl
+	rm -f $(SLICE_RESULTS)/5_2_route.odb
+	$(SLICE_RUN) do-5_1_grt
+	$(SLICE_RUN) do-5_2_route || test -f $(SLICE_RESULTS)/5_2_route.odb
+	$(SLICE_RUN) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, GDS, netlist and parasitics
 SLICE_FINAL_DB = $(SLICE_RESULTS)/6_final.odb
@@ -139,8 +146,12 @@ SLICE_CORNERS = slow fast
 
 final-slice: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.png $(SLICE)/final_slow.rpt \
   $(SLICE)/final_fast.rpt $(SLICE)/final_route.rpt $(SLICE)/final_scan.rpt
+# With the route left open, the final report's extraction refuses the layout
+# (RCX-0577) after the final database is written, and the sign-off extracts
+# for itself.
 $(SLICE_FINAL_DB): $(SLICE_RESULTS)/5_route.odb flow/bfc_slice/final_pre.tcl
-	$(SLICE_RUN) do-finish
+	rm -f $@
+	$(SLICE_RUN) do-finish || test -f $@
 
 $(SLICE)/final.def: $(SLICE_FINAL_DB)
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(PNR_SHELL) flow/common/write_def.tcl
