@@ -44,7 +44,7 @@ SLICE_SDC ?= constraints/bfc_slice_flow.sdc
 .DELETE_ON_ERROR:
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile final-tile eco-tile synth-slice clean-tile
 all: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile synth-slice views-tile floorplan-slice \
-  place-slice final-slice flat-timing
+  place-slice layout-slice
 
 # synthesis
 synth-tile: $(TILE)/synth.v

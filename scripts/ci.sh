@@ -51,6 +51,7 @@ step function-slice signoff run signoff/bfc_slice.toml --only lock,design,bench,
 
 # layout at full size, as far as it goes
 step flow make all
+miss slice-timing make final-slice flat-timing
 step early-tile signoff run signoff/bfc_tile.toml --early build/bfc_tile/placed.def --out build/signoff/ci/bfc_tile.early
 step early-slice signoff run signoff/bfc_slice.toml --early build/bfc_slice/placed.def --out build/signoff/ci/bfc_slice.early
 step floorplan make check-floorplan

@@ -54,6 +54,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "the register block decodes the word address 11:2 within its select, tells a transfer by HTRANS[1] alone (NONSEQ and SEQ are alike to a slave without wait states), and ignores HBURST and HPROT, as AHB-Lite lets a slave do"
+
 # Coverage
 [[coverage.exclude]]
 module = "bfc_table_engine"

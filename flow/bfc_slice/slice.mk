@@ -144,8 +144,12 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_SCRIPTS) 
 SLICE_FINAL_DB = $(SLICE_RESULTS)/6_final.odb
 SLICE_CORNERS = slow fast
 
-final-slice: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.png $(SLICE)/final_slow.rpt \
-  $(SLICE)/final_fast.rpt $(SLICE)/final_route.rpt $(SLICE)/final_scan.rpt
+# The timing reports need the slice's parasitics, which the open route does
+# not give yet, so the layout's own results have a target of their own.
+.PHONY: layout-slice
+layout-slice: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.png $(SLICE)/final_route.rpt \
+  $(SLICE)/final_scan.rpt
+final-slice: layout-slice $(SLICE)/final_slow.rpt $(SLICE)/final_fast.rpt
 # With the route left open, the final report's extraction refuses the layout
 # (RCX-0577) after the final database is written, and the sign-off extracts
 # for itself.
