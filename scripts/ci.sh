@@ -43,7 +43,6 @@ miss() {
 
 # model and own checks
 step model python3 -m pytest -q tests/test_model.py tests/test_cases.py
-step target-check-test python3 -m pytest -q tests/test_check_targets.py
 
 # function, at both levels
 step function-tile signoff run signoff/bfc_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci/bfc_tile
@@ -71,7 +70,9 @@ step scan-test python3 -m pytest -q tests/test_scan_shift.py
 step equiv make -k equiv
 step equiv-test python3 -m pytest -q tests/test_equiv.py
 
-# targets that the sign-off leaves out, on the routed levels
+# targets that the sign-off leaves out, on the routed levels; the tests read
+# the placed levels too
+step target-check-test python3 -m pytest -q tests/test_check_targets.py
 miss targets make -k check-targets
 
 [ -n "$failures" ] && echo "failed steps:$failures"
