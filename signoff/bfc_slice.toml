@@ -98,10 +98,11 @@ modes = ["func"]
 reason = "both reset pins are asynchronous and each reaches only its own two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["shift"]
-reason = "in shift scan_mode holds both synchronizer outputs inactive, so the reset pins reach no register's reset"
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile[*].scan_in"]
+modes = ["func"]
+reason = "in mission mode scan_en is 0, so every scan flop takes its functional input, and the scan inputs, which the func constraints cut, hold still"
 
 # Scan
 [[inserted]]
