@@ -529,100 +529,44 @@ Chains           Clock   Flops of the slice each     Path
 Placement
 ---------
 
-Placement runs timing-driven and routability-driven global placement at a
-density of 0.60, with the tile's slow timing view, then the design repairs
-and a setup repair before legalization (``flow/bfc_slice/repair_place.tcl``).
-Unlike the tile, the slice needs that repair at this stage, because most of
-its paths are wires of 300 to 500 um between a tile and the middle of the
-spine, which the design repairs buffer for slew alone. Without it the worst
-slack was -433 ps. Routing uses M2 to M7, with M8 and M9 for supply only.
+Global placement runs timing-driven and routability-driven at a density of
+0.40, and a setup repair follows before legalization. The spine is mostly
+empty, so the low density costs nothing and gives the crossbar room for its
+wires. Left alone, the placer puts every stage register beside the end of its
+path that has more pins, and packs the eight banks' multiplexers into one
+block north of the sensor, which no router can finish
+(``runs/slice-place-9``, ``runs/slice-route-1``).
+``flow/bfc_slice/place_registers.tcl`` therefore moves, after the quick
+placement that scan stitching needs and again after global placement:
 
-The placer puts the broadcast registers, the bank multiplexers and the
-allocator together in the middle of the spine, around and north-east of the
-sensor's keep-out. The specification places each bank's multiplexer near its
-tile's spine edge instead. Placement regions that held the multiplexers there
-made both the timing and the spine worse (``runs/slice-place-3``), so the
-flow sets none.
+* each bank's multiplexer, with its select and bank transport registers, to
+  halfway from the keep-out's edge on its own side to its tile;
+* each side's copies of the broadcast registers to the centre of the four
+  multiplexers that they feed;
+* each lane's launch transport register to halfway from its tile to the copy
+  on its own side;
+* every other stage register (key transport, result transport, the table bus
+  and reset copies) to the middle of the box around its source and its loads.
 
-=================================== ======================================
-Figure                              Placed slice (``runs/slice-place-4``)
-=================================== ======================================
-worst setup slack, slow corner      -143.9 ps, scan input of tile 3
-worst setup slack of a mission path -126.5 ps, broadcast to bank 0
-total negative slack                -96.5 ns
-worst hold slack (ideal clock)      +22.2 ps
-cells                               66,826 (31,814 from synthesis)
-utilization                         51% (cells, taps and macros)
-trial global route                  15,212 gcell edges over the adjusted
-                                    capacity, 13 of them short of free
-                                    tracks, 1.4% of the die above what
-                                    detailed routing can fill
-=================================== ======================================
+Groups move as a whole and keep the spread that global placement gave them.
+A request then crosses the sensor's column once, on its way to the far copy.
+The keys for the far tiles (1,188 wires) and the read-back cross it too.
 
-The worst path of each group of tile pins, at the slow corner:
+Clock tree and routing
+----------------------
 
-======================================== ============ ===========================
-Group                                    Slack (ps)   Worst end
-======================================== ============ ===========================
-keys, transport register to the tiles    -35.4        ``u_tile[3]/key_data``
-push records to the allocator            -20.1        ``pushed_request[0]``
-pops to the tiles                        -42.5        ``u_tile[3]/req_pop``
-launch to broadcast register             -27.3        lane 0
-broadcast register to bank input         -126.5       ``u_tile[0]/bank_req``
-results to the result transport          -103.2       ``carried_hit[0]``
-table port to the tiles                  -102.5       ``u_tile[0]/cfg_mem``
-read data and clear status to the engine -73.7        ``tile_read_data``
-core reset to the tiles                  -10.2        ``u_tile[3]/rst_core_n``
-======================================== ============ ===========================
+The tree is built by the flow's tree builder from low-threshold buffers with
+a skew bound of 20 ps, and the tiles' clock pins take the insertion delay of
+their views, so each tile pin is driven early by that much. The trunk from
+the north pin down the central channel and the branch point north of the
+sensor are what the builder chose, not drawn by hand. The repair after the
+tree reads the constraints again, so the port budgets count from the built
+tree.
 
-These figures move by tens of ps from one placement to the next. Between
-``slice-place-3`` and ``slice-place-4``, which differ only by a few pins,
-the results moved from -12 to -103 ps and the launch from -80 to -27 ps.
-
-The broadcast stage fails on its geometry. Its worst path starts at a lane
-select register of bank 0's multiplexer, fans out to the 330 bits of the
-multiplexer in 235 ps, takes 145 ps through the multiplexer and 323 ps
-through four repeaters over the 300 um to tile 0, whose bank input takes 76
-ps of setup. The hop from each lane's broadcast register to the farthest bank,
-measured from the middle of the register to the middle of the bank's pins:
-
-====== ==================== ========== =========
-Lane   Register             Hop        To tile
-====== ==================== ========== =========
-0      (410.2, 196.7)       523        7
-1      (415.7, 197.9)       516        7
-2      (472.4, 198.0)       460        7
-3      (475.1, 197.4)       458        7
-4      (409.4, 270.3)       572        3
-5      (410.7, 269.1)       569        3
-6      (486.3, 272.6)       497        3
-7      (482.6, 275.5)       504        3
-====== ==================== ========== =========
-
-Lanes 4 and 5 exceed the 530 that the design review allows, because their
-registers sit toward their own tiles in the top row. The allocator's flops
-lie from x 370 to 516 and y 184 to 275, around its centre at (504, 227)
-beside and north-east of the keep-out. The clock tree, and with it the branch
-point, is not built yet.
-
-The trial global route counts the horizontal tracks of the spine that are in
-use at each cut, on M2, M4 and M6. The cut beside the sensor counts only the
-159.36 that is open below M7 there.
-
-================= ====== ========== ========== ========== ==========
-Cut               x      M2         M4         M6         All three
-================= ====== ========== ========== ========== ==========
-west end          5      54%        67%        59%        60%
-tile column 0     104    53%        49%        57%        52%
-channel 0-1       212    61%        59%        66%        62%
-tile column 1     319    61%        57%        65%        61%
-centre, sensor    427    86%        86%        90%        87%
-tile column 2     534    59%        54%        63%        58%
-channel 2-3       642    53%        66%        57%        58%
-tile column 3     750    44%        38%        48%        43%
-east end          849    39%        28%        37%        35%
-================= ====== ========== ========== ========== ==========
-
-The cut beside the sensor is the tightest, at 87% against the 80% that the
-spine was sized for, because the crossbar cluster straddles it. The
-tightest gcell (121%) is at the north-west corner of the keep-out.
+The global router keeps only a small reserve on each layer (0.15 on M2, 0.10
+on M3 to M5, 0.05 on M6 and M7). Its last run (``runs/slice-route-6``) ended
+with 936 tracks of overflow on 902 gcell edges, tightest at the keep-out's
+north-west corner, and the flow lets it finish. The detailed route does not
+close: it left 36,458 violations after six rounds. It now stops at the
+router's deadline and keeps its database, so that the final stage, the GDS
+and the sign-off show every class of violation (``runs/slice-route-7``).
