@@ -156,9 +156,11 @@ def fanout(design, macros, net):
     while stack:
         for inst, pin in design["nets"].get(stack.pop(), []):
             master = macros[design["cells"][inst]["master"]]["pins"] if inst != "PIN" else {}
-            if inst != "PIN" and (master.get(pin, {}).get("direction") != "INPUT" or inst in seen):
+            # A register can take two pins from one net (data and scan input), so a
+            # pin is passed once, not a cell.
+            if inst != "PIN" and (master.get(pin, {}).get("direction") != "INPUT" or (inst, pin) in seen):
                 continue
-            seen.add(inst)
+            seen.add((inst, pin))
             inputs = [name for name, p in master.items() if p["direction"] == "INPUT"]
             outputs = [name for name, p in master.items()
                        if p["direction"] == "OUTPUT" and (inst, name) in design["net_of"]]
