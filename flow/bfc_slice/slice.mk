@@ -38,10 +38,13 @@ $(SLICE)/synth.v: SYNTH_LIBS += $(SLICE_MACRO_LIBS)
 $(SLICE)/synth.v: $(SLICE_MACRO_LIBS)
 
 # slice layout in the stock flow, from the netlist above
+# The slice's layout runs on eight threads, a fixed count, since the router's
+# result depends on it.
+SLICE_THREADS = 8
 SLICE_FLOW = $(CURDIR)/$(SLICE)/flow
 SLICE_RESULTS = $(SLICE_FLOW)/results/asap7/bfc_slice/base
 SLICE_RUN = $(MAKE) -f $(FLOW_HOME)/Makefile $(PNR_FLOW_ARGS) \
-  DESIGN_CONFIG=$(CURDIR)/flow/bfc_slice/config.mk WORK_HOME=$(SLICE_FLOW) NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(CURDIR)/flow/bfc_slice/config.mk WORK_HOME=$(SLICE_FLOW) NUM_CORES=$(SLICE_THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" SLICE_NETLIST=$(CURDIR)/$(SLICE)/synth.v SLICE_SDC=$(CURDIR)/$(SLICE_SDC) \
   TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) TILE_GDS=$(CURDIR)/$(TILE)/final.gds \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
