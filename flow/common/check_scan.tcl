@@ -2,6 +2,28 @@
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 
+# A buffer or an inverter: one input, one output, no state. Repairs use clock
+# inverters (CKINVDC) and delay cells (HB) on scan paths as well.
+proc is_repeater { inst } {
+  set master [$inst getMaster]
+  if { [$master isSequential] || [$master isBlock] } {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [$mterm getIoType] eq "INPUT" } {
+      incr inputs
+    } elseif { [$mterm getIoType] eq "OUTPUT" } {
+      incr outputs
+    }
+  }
+  return [expr { $inputs == 1 && $outputs == 1 }]
+}
+
 # Follow a net through buffers and inverters to the scan pins that it feeds:
 # flops' SI and the scan inputs of hardened blocks.
 proc scan_loads { net } {
@@ -15,7 +37,7 @@ proc scan_loads { net } {
     set pin [[$iterm getMTerm] getName]
     if { $pin eq "SI" || ([[$inst getMaster] isBlock] && [string match {scan_in\[*\]} $pin]) } {
       lappend loads $iterm
-    } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+    } elseif { [is_repeater $inst] } {
       foreach out [$inst getITerms] {
         if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
           lappend loads {*}[scan_loads [$out getNet]]
@@ -34,7 +56,7 @@ proc scan_reaches_port { net port } {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+    if { [$iterm isInputSignal] && [is_repeater $inst] } {
       foreach out [$inst getITerms] {
         if { [$out isOutputSignal] && [$out getNet] ne "NULL" && [scan_reaches_port [$out getNet] $port] } {
           return 1

@@ -89,6 +89,39 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "ECO: $port_buffers inputs got a port buffer"
+
+# Later clocks for input-port registers
+# A register behind an input port, whose data path is a gate or two and whose
+# clock comes before the tree's mean, can miss setup on the port's budget
+# alone, which no resizing mends. Where the paths that it starts have room, its
+# clock pin gets a buffer of its own, which clocks it about 15 ps later.
+set skewed 0
+set margin [expr { $::env(SETUP_SLACK_MARGIN) / 1000.0 }]
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max $margin] {
+  set endpoint [get_property $path endpoint]
+  set cell [get_cells -of_objects $endpoint]
+  set inst [sta::sta_to_db_inst $cell]
+  if { ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  set clock_pins [get_pins -of_objects $cell -filter "is_clock"]
+  if { [llength $clock_pins] != 1 } {
+    continue
+  }
+  set onward [find_timing_paths -through [get_pins -of_objects $cell -filter "direction == output"] \
+    -path_delay max -group_path_count 1]
+  if { [llength $onward] && [get_property [lindex $onward 0] slack] < 0.03 } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pins \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name skew_buffer -net_name skew_net
+  incr skewed
+}
+puts "ECO: $skewed input-port registers clocked later"
 global_route -start_incremental
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

@@ -159,7 +159,7 @@ proc buffer_tree { net depth } {
   set widest [llength [$net getITerms]]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] } {
       foreach out [$inst getITerms] {
         if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
           lassign [buffer_tree [$out getNet] [expr { $depth + 1 }]] below below_deepest below_widest
