@@ -85,9 +85,7 @@ proc source_point { net } {
 # Global placement packs all eight banks' multiplexers into one block north
 # of the sensor, where their 2,640 inputs and 2,640 outputs overflow every
 # layer. Each bank's multiplexer, with its select register and its bank
-# transport register, goes to the middle of the way from the broadcast
-# registers to its tile's bank pins, which also splits that way into two
-# equal hops.
+# transport register, is moved towards its tile, as set out below.
 proc fanin_cone { inst cone_name depth } {
   upvar $cone_name cone
   foreach iterm [$inst getITerms] {
@@ -121,12 +119,20 @@ proc centre { points } {
     [expr { [tcl::mathop::+ {*}$ys] / double([llength $ys]) }]]
 }
 
-set broadcast [centre [lmap inst [db_insts u_request_crossbar.g_lane*.held_*] { $inst getLocation }]]
-
 # Below M7 the sensor's keep-out closes the middle of the spine, and every
-# wire from one half of the slice to the other squeezes past it. A bank's
-# multiplexer therefore stands halfway from the keep-out's edge on its own
-# side to its tile, so that only the requests from the far half cross.
+# wire from one half of the slice to the other squeezes past it. Each half's
+# four multiplexers are fed by that half's copies of the broadcast registers.
+# Drawn halfway from the keep-out's edge to their tiles, the four stood within
+# 110 um of each other beside the keep-out, and the copies' 2,640 wires to
+# them, with the requests crossing the middle, left the router 69,369
+# markers there (runs/slice-route-7, slice-route-8). A multiplexer now stands 80% of the way
+# from the centre of its half to its tile's bank pins, so that the copies'
+# wires spread over the half, away from the keep-out.
+set mux_fraction 0.8
+# A lane's far copy stands halfway from the centre of the far half to the
+# keep-out, which shortens the hop across the middle from the launch
+# transport register, near the tile.
+set far_copy_fraction 0.5
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "thermal_sensor" } {
     set sensor_box [$inst getBBox]
@@ -135,6 +141,8 @@ foreach inst [$block getInsts] {
 set halo [expr { $::env(SENSOR_HALO) * $dbu }]
 set keepout_lx [expr { [$sensor_box xMin] - $halo }]
 set keepout_ux [expr { [$sensor_box xMax] + $halo }]
+set keepout_ly [expr { [$sensor_box yMin] - $halo }]
+set keepout_uy [expr { [$sensor_box yMax] + $halo }]
 set owner {}
 set bank_cells {}
 for { set bank 0 } { $bank < 8 } { incr bank } {
@@ -169,6 +177,7 @@ foreach inst [$block getInsts] {
     dict set tiles $lane $inst
   }
 }
+set bank_pins {}
 for { set bank 0 } { $bank < 8 } { incr bank } {
   set pins {}
   foreach iterm [[dict get $tiles $bank] getITerms] {
@@ -176,17 +185,25 @@ for { set bank 0 } { $bank < 8 } { incr bank } {
       lappend pins [iterm_xy $iterm]
     }
   }
-  lassign [centre $pins] pin_x pin_y
-  lassign $broadcast from_x from_y
-  if { $pin_x < $keepout_lx } {
-    set from_x $keepout_lx
-  } else {
-    set from_x $keepout_ux
+  dict set bank_pins $bank [centre $pins]
+}
+set half_centre {}
+foreach side {west east} {
+  set points {}
+  dict for {bank point} $bank_pins {
+    if { ([lindex $point 0] < $keepout_lx) == ($side eq "west") } {
+      lappend points $point
+    }
   }
+  dict set half_centre $side [centre $points]
+}
+for { set bank 0 } { $bank < 8 } { incr bank } {
+  lassign [dict get $bank_pins $bank] pin_x pin_y
+  lassign [dict get $half_centre [expr { $pin_x < $keepout_lx ? "west" : "east" }]] from_x from_y
   set cells [lsort -unique [dict get $bank_cells $bank]]
   lassign [centre [lmap inst $cells { $inst getLocation }]] cell_x cell_y
-  set shift_x [expr { ($from_x + $pin_x) / 2 - $cell_x }]
-  set shift_y [expr { ($from_y + $pin_y) / 2 - $cell_y }]
+  set shift_x [expr { $from_x + ($pin_x - $from_x) * $mux_fraction - $cell_x }]
+  set shift_y [expr { $from_y + ($pin_y - $from_y) * $mux_fraction - $cell_y }]
   foreach inst $cells {
     lassign [$inst getLocation] x y
     set x [expr { max([$core xMin], min($x + $shift_x, [$core xMax] - [[$inst getMaster] getWidth])) }]
@@ -197,11 +214,11 @@ for { set bank 0 } { $bank < 8 } { incr bank } {
     [expr { $shift_x / $dbu }] [expr { $shift_y / $dbu }]]
 }
 
-# The copies of the broadcast registers on each side go, as one group, to
-# the centre of the multiplexers that they feed, so that the request crosses
-# the middle once, on its way to the far copy, and the copies' repeater trees
-# do not cross it again. Groups keep the spread that global placement gave
-# them, since a group drawn to a point would leave a block too dense to route.
+# The copies of the broadcast registers on each side are moved as groups, one
+# a lane, so that the request crosses the middle once, on its way to the far
+# copy, and the copies' repeater trees do not cross it again. Groups keep the
+# spread that global placement gave them, since a group drawn to a point
+# would leave a block too dense to route.
 proc translate_group { cells x y } {
   set core [[ord::get_db_block] getCoreArea]
   lassign [centre [lmap inst $cells { $inst getLocation }]] cell_x cell_y
@@ -214,20 +231,42 @@ proc translate_group { cells x y } {
   }
 }
 
-foreach side {west east} {
-  set cells {}
-  set points {}
-  foreach inst [db_insts u_request_crossbar.g_lane*.held_$side*] {
-    set repeaters {}
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-        lappend points {*}[load_points [$iterm getNet] repeaters]
+# A lane's copy on its own side goes to the centre of the multiplexers that it
+# feeds. Its copy on the far side goes part of the way from there towards the
+# keep-out, since the launch transport register, which stays near its tile,
+# feeds it across the middle.
+dict for {lane tile_inst} $tiles {
+  lassign [[$tile_inst getBBox] xMin] tile_x
+  set own [expr { $tile_x < $keepout_lx ? "west" : "east" }]
+  foreach side {west east} {
+    set cells {}
+    set points {}
+    foreach inst [db_insts u_request_crossbar.g_lane\[$lane\].held_$side*] {
+      set repeaters {}
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+          lappend points {*}[load_points [$iterm getNet] repeaters]
+        }
+      }
+      lappend cells $inst {*}$repeaters
+    }
+    lassign [centre $points] x y
+    if { $side ne $own } {
+      set edge [expr { $side eq "west" ? $keepout_lx : $keepout_ux }]
+      set x [expr { $x + ($edge - $x) * $far_copy_fraction }]
+      # The far copy also stands beside the keep-out on its tile's side, north
+      # or south, so that the wires from the launch register pass the
+      # keep-out straight instead of turning at its corners, where 261 of the
+      # 327 markers of runs/slice-route-8 stood.
+      set tile_y [expr { ([[$tile_inst getBBox] yMin] + [[$tile_inst getBBox] yMax]) / 2 }]
+      if { $tile_y > ($keepout_ly + $keepout_uy) / 2 } {
+        set y [expr { ($keepout_uy + [[$tile_inst getBBox] yMin]) / 2 }]
+      } else {
+        set y [expr { ($keepout_ly + [[$tile_inst getBBox] yMax]) / 2 }]
       }
     }
-    lappend cells $inst {*}$repeaters
+    translate_group [lsort -unique $cells] $x $y
   }
-  lassign [centre $points] x y
-  translate_group [lsort -unique $cells] $x $y
 }
 
 # A lane's launch transport register stands halfway from its tile to the
