@@ -96,7 +96,8 @@ puts "ECO: $port_buffers inputs got a port buffer"
 # alone, which no resizing mends. Where the paths that it starts have room, its
 # clock pin gets a buffer of its own, which clocks it about 15 ps later.
 set skewed 0
-set margin [expr { $::env(SETUP_SLACK_MARGIN) / 1000.0 }]
+# Slacks here are in the libraries' unit, ps, as is the margin.
+set margin $::env(SETUP_SLACK_MARGIN)
 foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 2000 \
     -endpoint_path_count 1 -slack_max $margin] {
   set endpoint [get_property $path endpoint]
@@ -111,7 +112,7 @@ foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_c
   }
   set onward [find_timing_paths -through [get_pins -of_objects $cell -filter "direction == output"] \
     -path_delay max -group_path_count 1]
-  if { [llength $onward] && [get_property [lindex $onward 0] slack] < 0.03 } {
+  if { [llength $onward] && [get_property [lindex $onward 0] slack] < 30 } {
     continue
   }
   lassign [$inst getLocation] x y
