@@ -49,3 +49,6 @@ tile-route-12,2026-12-24,7f9b6ad+,bfc_tile,eco,-29.4,-409.0,21.9,,0,,
 slice-route-5,2026-12-24,7f9b6ad+,bfc_slice,cts,,,,23,,,
 slice-route-6,2026-12-24,7f9b6ad+,bfc_slice,route,,,,26,36458,,
 slice-route-7,2026-12-24,db18fdd+,bfc_slice,route,,,,26,69369,,
+tile-route-14,2026-12-25,14b2e2a,bfc_tile,eco,-4.9,-23.6,28.9,,0,13848,33359
+tile-route-15,2026-12-25,14b2e2a+,bfc_tile,eco,-4.4,-19.4,17.9,,0,13871,33537
+slice-route-8,2026-12-25,a5442d0+,bfc_slice,route,,,,146,327,,
