@@ -10,7 +10,7 @@ link_design bfc_slice
 
 # The slice's wires, then each tile copy's under its instance
 read_spef $::env(SLICE_SPEF)
-set tiles [lsort [get_full_name [get_cells -filter "ref_name == bfc_tile" *]]]
+set tiles [lsort [lmap cell [get_cells -filter "ref_name == bfc_tile" *] { get_full_name $cell }]]
 foreach tile $tiles {
   read_spef -path $tile $::env(TILE_SPEF)
 }
