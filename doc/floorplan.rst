@@ -540,17 +540,25 @@ block north of the sensor, which no router can finish
 placement that scan stitching needs and again after global placement:
 
 * each bank's multiplexer, with its select and bank transport registers, to
-  halfway from the keep-out's edge on its own side to its tile;
-* each side's copies of the broadcast registers to the centre of the four
-  multiplexers that they feed;
-* each lane's launch transport register to halfway from its tile to the copy
-  on its own side;
+  80% of the way from the centre of its half of the slice (the mean of that
+  half's four bank pin groups) to its tile's bank pins;
+* each lane's copy of the broadcast register on its own side to the centre
+  of the four multiplexers that it feeds, and its copy on the far side to
+  halfway from there to the keep-out, and north of the keep-out for a north
+  tile (south for a south tile), midway between the keep-out and the tile
+  row;
+* each lane's launch transport register to halfway from its tile to the
+  copies on its own side;
 * every other stage register (key transport, result transport, the table bus
   and reset copies) to the middle of the box around its source and its loads.
 
 Groups move as a whole and keep the spread that global placement gave them.
-A request then crosses the sensor's column once, on its way to the far copy.
-The keys for the far tiles (1,188 wires) and the read-back cross it too.
+A request then crosses the sensor's column once, on its way to the far copy,
+and passes the keep-out straight, north or south of it. The keys for the far
+tiles (1,188 wires) and the read-back cross it too. Multiplexers drawn
+halfway from the keep-out to their tiles, with both copies at their centre,
+packed the copies' wires beside the keep-out and left 69,369 router markers;
+the placement above routes with none (``runs/slice-route-8``).
 
 Clock tree and routing
 ----------------------
@@ -564,9 +572,10 @@ tree reads the constraints again, so the port budgets count from the built
 tree.
 
 The global router keeps only a small reserve on each layer (0.15 on M2, 0.10
-on M3 to M5, 0.05 on M6 and M7). Its last run (``runs/slice-route-6``) ended
-with 936 tracks of overflow on 902 gcell edges, tightest at the keep-out's
-north-west corner, and the flow lets it finish. The detailed route does not
-close: it left 36,458 violations after six rounds. It now stops at the
-router's deadline and keeps its database, so that the final stage, the GDS
-and the sign-off show every class of violation (``runs/slice-route-7``).
+on M3 to M5, 0.05 on M6 and M7). In ``slice-route-9`` it ended with 656
+tracks of overflow on 650 gcell edges, none short of tracks, and the flow
+lets it finish; the detailed route then closed with no marker, no open net
+and no antenna violation in under five minutes on eight threads. The
+router's deadline (35 minutes) and the step that keeps the database where
+nets are left open stay in the flow, so that a route that does not close
+still reaches the GDS and the sign-off.
