@@ -15,13 +15,13 @@ export HOLD_SLACK_MARGIN = 5
 export SLICE_REPAIR_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 
 # routing, antennas and fill
-# The global route ends with a few hundred tracks of overflow beside the
-# sensor's keep-out (runs/slice-route-5), which the detailed router is left to
-# clear, so the flow goes on with its congestion.
+# The global route ends with a few hundred tracks of overflow (656 in
+# runs/slice-route-9, no edge short of tracks), which the detailed router
+# clears, so the flow goes on with its congestion.
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
-# Detailed routing is cut off after ROUTE_MINUTES, and the
-# database is written before the flow's check for open nets.
+# Detailed routing is cut off after ROUTE_MINUTES, should it not close, and
+# the database is written before the flow's check for open nets.
 export PRE_DETAIL_ROUTE_TCL = $(PNR_ROUTE_DEADLINE)
 export POST_DETAIL_ROUTE_TCL = $(SLICE_DIR)/drt_post.tcl
 export ROUTE_MINUTES = 35

@@ -132,10 +132,10 @@ $(SLICE)/cts_%.rpt: $(SLICE_RESULTS)/4_cts.odb flow/common/report_layout.tcl
 # global route, antenna repair, detailed route and fill
 SLICE_ROUTE_SCRIPTS = flow/bfc_slice/route.mk flow/bfc_slice/grt_pre.tcl
 
-# The detailed route does not close yet (runs/slice-route-6). It stops at the
-# router's deadline and keeps its database, which the flow's check for open
-# nets would otherwise throw away, and the steps after it go on from there.
-# The open nets and the router's markers fail in the sign-off.
+# The detailed route closes since runs/slice-route-8. Should it not, it stops
+# at the router's deadline and keeps its database, which the flow's check for
+# open nets would otherwise throw away, and the steps after it go on from
+# there; the open nets and the router's markers then fail in the sign-off.
 route-slice: $(SLICE_RESULTS)/5_route.odb
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_SCRIPTS) flow/bfc_slice/drt_post.tcl
 	rm -f $(SLICE_RESULTS)/5_2_route.odb
@@ -147,15 +147,14 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_SCRIPTS) 
 SLICE_FINAL_DB = $(SLICE_RESULTS)/6_final.odb
 SLICE_CORNERS = slow fast
 
-# The timing reports need the slice's parasitics, which the open route does
-# not give yet, so the layout's own results have a target of their own.
+# The layout's own results have a target of their own, apart from the timing
+# reports, which need the slice's parasitics.
 .PHONY: layout-slice
 layout-slice: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.png $(SLICE)/final_route.rpt \
   $(SLICE)/final_scan.rpt
 final-slice: layout-slice $(SLICE)/final_slow.rpt $(SLICE)/final_fast.rpt
-# With the route left open, the final report's extraction refuses the layout
-# (RCX-0577) after the final database is written, and the sign-off extracts
-# for itself.
+# With a route left open, the final report's extraction refuses the layout
+# (RCX-0577) after the final database is written, and the database is kept.
 $(SLICE_FINAL_DB): $(SLICE_RESULTS)/5_route.odb flow/bfc_slice/final_pre.tcl
 	rm -f $@
 	$(SLICE_RUN) do-finish || test -f $@
