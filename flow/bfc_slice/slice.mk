@@ -46,7 +46,7 @@ SLICE_RESULTS = $(SLICE_FLOW)/results/asap7/bfc_slice/base
 SLICE_RUN = $(MAKE) -f $(FLOW_HOME)/Makefile $(PNR_FLOW_ARGS) \
   DESIGN_CONFIG=$(CURDIR)/flow/bfc_slice/config.mk WORK_HOME=$(SLICE_FLOW) NUM_CORES=$(SLICE_THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" SLICE_NETLIST=$(CURDIR)/$(SLICE)/synth.v SLICE_SDC=$(CURDIR)/$(SLICE_SDC) \
-  TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) TILE_GDS=$(CURDIR)/$(TILE)/final.gds \
+  TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) TILE_GDS=$(CURDIR)/$(TILE)/final_merge.gds \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 SLICE_SCRIPTS = flow/bfc_slice/config.mk $(addprefix flow/bfc_slice/,macros.tcl pins.tcl pdn.tcl keepout.tcl \
   scan_swap.tcl scan_stitch.tcl place_registers.tcl) flow/common/scan.tcl flow/common/repair_place.tcl
@@ -162,7 +162,14 @@ $(SLICE_FINAL_DB): $(SLICE_RESULTS)/5_route.odb flow/bfc_slice/final_pre.tcl
 $(SLICE)/final.def: $(SLICE_FINAL_DB)
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(PNR_SHELL) flow/common/write_def.tcl
 
-$(SLICE)/final.gds: $(SLICE_FINAL_DB) $(TILE)/final.gds
+# The tile's GDS, with its via cells renamed so that the slice's own vias of
+# the same names do not replace them in the merge (the sign-off's lvs found
+# the tile drawn unlike its GDS: runs/slice-route-9)
+$(TILE)/final_merge.gds: $(TILE)/final.gds flow/common/prefix_cells.py
+	python3 flow/common/prefix_cells.py $< $@ bfc_tile_
+
+$(SLICE)/final.gds: $(SLICE_FINAL_DB) $(TILE)/final_merge.gds
+	rm -f $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_1_merged.gds
 	$(SLICE_RUN) do-gds
 	cp $(SLICE_RESULTS)/6_final.gds $@
 
