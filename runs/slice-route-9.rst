@@ -55,4 +55,5 @@ bound, and a repair that does not spend itself on the shift paths.
 The sign-off's lvs found the tile's cell drawn unlike its own GDS: both
 levels' DEFs have a generated via named VIA45_1_2_58_58, of different sizes,
 and the merge kept one. The slice now merges a copy of the tile's GDS with
-its via cells renamed (``flow/common/prefix_cells.py``).
+its via cells renamed (``flow/common/prefix_cells.py``), and the sign-off's
+lvs passes on it (``signoff-slice-3``).
