@@ -1,4 +1,4 @@
-"""The target check passes on the inputs in tests/cases/checks and fails on broken copies of them."""
+"""The target check passes on the inputs in tests/targets and fails on broken copies of them."""
 import re
 import subprocess
 import sys
@@ -8,7 +8,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 CHECK = ROOT / "scripts" / "check_targets.py"
-CASES = ROOT / "tests" / "cases" / "checks"
+CASES = ROOT / "tests" / "targets"
 SLICE_LEFS = ["--lef", str(CASES / "bfc_tile.lef"), "--lef", str(ROOT / "views" / "thermal_sensor.lef")]
 PLACED_TILE = ROOT / "build" / "bfc_tile" / "placed.def"
 
