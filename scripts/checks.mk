@@ -46,3 +46,15 @@ check-targets-slice:
 	python3 scripts/check_targets.py bfc_slice --placed $(SLICE)/placed.def --routed $(SLICE)/final.def \
 	  --clocks $(SLICE)/final_clocks.rpt --block-clocks bfc_tile $(TILE)/final_clocks.rpt \
 	  --ir $(BUILD)/signoff/bfc_slice/report.json --ir $(SLICE)/final_ir.rpt --ir $(SLICE)/placed_ir.rpt
+
+# Slice design-rule markers inside the tiles' SRAMs
+# The kit's SRAMs have no layout, and the sign-off checks the tile's empty
+# SRAM cells as drawn at the slice. This check stands in for the sign-off's
+# drc on the one rule that breaks there (signoff/pending), on the marker list
+# of the last whole sign-off.
+SLICE_DRC_MARKERS ?= $(BUILD)/signoff/bfc_slice/drc/violations.txt
+
+.PHONY: check-drc-sram
+check-drc-sram:
+	python3 scripts/check_drc_sram.py $(SLICE_DRC_MARKERS) $(SLICE)/final.def $(TILE)/final.def \
+	  $(PLATFORM_DIR)/lef M4.W.3

@@ -100,7 +100,7 @@ step equiv-test python3 -m pytest -q tests/test_equiv.py
 
 # targets that the sign-off leaves out, on the routed levels; the tests read
 # the placed levels too
-step target-check-test python3 -m pytest -q tests/test_check_targets.py
+step target-check-test python3 -m pytest -q tests/test_check_targets.py tests/test_check_drc_sram.py
 miss targets make -k check-targets
 
 [ -n "$failures" ] && echo "failed steps:$failures"
