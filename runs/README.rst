@@ -64,6 +64,10 @@ Record                              What it decided
 :doc:`slice-place-3`                no regions for the bank multiplexers, a
                                     denser grid in the spine, and pins clear
                                     of the straps (``slice-place-4``)
+:doc:`slice-route-10`               placement study of the slice: edge
+                                    registers, issue records, layer ranges
+                                    for long hops, reset copies; not taken
+                                    (``slice-route-11``, ``slice-route-12``)
 =================================== ===========================================
 
 ``slice-synth-1`` is the first synthesis of the slice with the tiles and the

@@ -53,3 +53,6 @@ tile-route-14,2026-12-25,14b2e2a,bfc_tile,eco,-4.9,-23.6,28.9,,0,13848,33359
 tile-route-15,2026-12-25,14b2e2a+,bfc_tile,eco,-4.4,-19.4,17.9,,0,13871,33537
 slice-route-8,2026-12-25,a5442d0+,bfc_slice,route,,,,146,327,,
 slice-route-9,2026-12-25,f528a5d,bfc_slice,route,-207.5,-95820.8,-3.9,656,0,197728,213724
+slice-route-10,2026-12-25,8932866+,bfc_slice,route,,,,3416,721855,,
+slice-route-11,2026-12-25,8932866+,bfc_slice,route,,,,342,1303,,
+slice-route-12,2026-12-25,8932866+,bfc_slice,route,-366.1,-164182.7,-14.6,214,0,197995,214513
