@@ -136,6 +136,12 @@ they stood in ``slice-route-9``, within 10 um. The gain at placement is lost
 in the repair after global routing, which ended 229 ps worse than in
 ``slice-route-9``; why was not found.
 
+Two more variants on the netlist of ``slice-route-9`` kept the far copies
+where that run put them and moved only the edge registers and the issue
+records. They placed at -103.8 ps (buffers kept) and -153.7 ps (buffers
+removed), and the repair after global routing ended at -229.6 and
+-221.2 ps, against -187.8 ps in ``slice-route-9``.
+
 Next
 ====
 
