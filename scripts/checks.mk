@@ -38,7 +38,8 @@ check-targets-tile:
 	-$(call CLOCK_REPORT,$(TILE_FINAL_DB),$(TILE)/final_clocks.rpt)
 	python3 scripts/check_targets.py bfc_tile --floorplan $(TILE)/floorplan.def --placed $(TILE)/placed.def \
 	  --routed $(TILE)/final.def --clocks $(TILE)/final_clocks.rpt \
-	  --ir $(BUILD)/signoff/bfc_tile/report.json --ir $(TILE)/final_ir.rpt --ir $(TILE)/placed_ir.rpt
+	  --ir $(BUILD)/signoff/bfc_tile/report.json --ir $(BUILD)/signoff/ci/bfc_tile.layout/report.json \
+	  --ir $(TILE)/final_ir.rpt --ir $(TILE)/placed_ir.rpt
 
 check-targets-slice:
 	-$(call CLOCK_REPORT,$(TILE_FINAL_DB),$(TILE)/final_clocks.rpt)

@@ -81,7 +81,7 @@ step floorplan-test python3 -m pytest -q tests/test_check_floorplan.py
 
 # the routed levels: constraints, macros, supplies, routes and slack; what
 # fails there must stand in signoff/pending
-step layout-tile signoff run signoff/bfc_tile.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,electrical,slack --out build/signoff/ci/bfc_tile.layout
+step layout-tile signoff run signoff/bfc_tile.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,electrical,slack,ir --out build/signoff/ci/bfc_tile.layout
 # At the slice, CI judges placement, macros and supplies only. Its routing,
 # constraint, electrical and slack checks on the open route took over 73
 # minutes of CI's 180 and had not ended (README, open items); they run in the
