@@ -27,9 +27,13 @@ $(SLICE)/final_clocks.rpt: $(SLICE_FINAL_DB) flow/common/report_clocks.tcl
 
 # The checks only read what the flow has made. A clock report is brought up
 # to date only when its database exists, and -o keeps that database from
-# being rebuilt, so a check never starts the layout. Every input that is
-# missing then fails in the check. Run with -k to get both levels.
-CLOCK_REPORT = if [ -f $(1) ]; then $(MAKE) --no-print-directory -o $(1) $(2); fi
+# being rebuilt, so a check never starts the layout. Since -o also keeps make
+# from remaking the report for a newer database, a report older than its
+# database is removed first: one such report had outlived three layouts of
+# the slice. Every input that is missing then fails in the check. Run with -k
+# to get both levels.
+CLOCK_REPORT = if [ -f $(1) ]; then if [ $(1) -nt $(2) ]; then rm -f $(2); fi; \
+  $(MAKE) --no-print-directory -o $(1) $(2); fi
 
 .PHONY: check-targets check-targets-tile check-targets-slice
 check-targets: check-targets-tile check-targets-slice
@@ -59,3 +63,8 @@ SLICE_DRC_MARKERS ?= $(BUILD)/signoff/bfc_slice/drc/violations.txt
 check-drc-sram:
 	python3 scripts/check_drc_sram.py $(SLICE_DRC_MARKERS) $(SLICE)/final.def $(TILE)/final.def \
 	  $(PLATFORM_DIR)/lef M4.W.3
+
+# The sign-off's supply sources against the bump map of the placed slice
+.PHONY: check-bumps
+check-bumps:
+	python3 scripts/check_bumps.py signoff/bfc_slice.toml $(SLICE)/bumps.toml

@@ -77,6 +77,7 @@ step slice-timing make final-slice flat-timing
 step early-tile signoff run signoff/bfc_tile.toml --early build/bfc_tile/placed.def --out build/signoff/ci/bfc_tile.early
 step early-slice signoff run signoff/bfc_slice.toml --early build/bfc_slice/placed.def --out build/signoff/ci/bfc_slice.early
 step floorplan make check-floorplan
+step bumps make check-bumps
 step floorplan-test python3 -m pytest -q tests/test_check_floorplan.py
 
 # the routed levels: constraints, macros, supplies, routes and slack; what
@@ -100,7 +101,7 @@ step equiv-test python3 -m pytest -q tests/test_equiv.py
 
 # targets that the sign-off leaves out, on the routed levels; the tests read
 # the placed levels too
-step target-check-test python3 -m pytest -q tests/test_check_targets.py tests/test_check_drc_sram.py
+step target-check-test python3 -m pytest -q tests/test_check_targets.py tests/test_check_drc_sram.py tests/test_check_bumps.py
 miss targets make -k check-targets
 
 [ -n "$failures" ] && echo "failed steps:$failures"

@@ -114,215 +114,242 @@ reason = "the flow swaps in scan flops and stitches the chains during layout"
 # Power
 # Bumps on a 50 um grid with VDD and VSS alternating, and the VDDS bump over the sensor in place of the grid's
 # bump there. Each point is the middle of an M9 strap of the bump's net under its 16 um pad, as written by
-# flow/bfc_slice/bumps.tcl from the placed slice (doc/floorplan.rst, "Power grid of the slice").
+# flow/bfc_slice/bumps.tcl from the placed slice (doc/floorplan.rst, "Power grid of the slice"). The lists below are
+# that script's build/bfc_slice/bumps.toml of slice-route-9, copied in; make check-bumps fails when they differ.
 [power]
 volts.VDDS = 0.7
 sources.VDDS = [
-    ["M9", 422.748, 194.048],
+    ["M9", 422.748, 221.072],
 ]
 sources.VDD = [
-    ["M9", 26.460, 35.060],
-    ["M9", 134.460, 35.060],
-    ["M9", 123.660, 35.060],
-    ["M9", 231.660, 35.060],
-    ["M9", 220.860, 35.060],
-    ["M9", 328.860, 35.060],
-    ["M9", 426.060, 35.060],
-    ["M9", 534.060, 35.060],
-    ["M9", 523.260, 35.060],
-    ["M9", 631.260, 35.060],
-    ["M9", 620.460, 35.060],
-    ["M9", 728.460, 35.060],
-    ["M9", 825.660, 35.060],
-    ["M9", 80.460, 85.060],
-    ["M9", 69.660, 85.060],
-    ["M9", 177.660, 85.060],
-    ["M9", 274.860, 85.060],
-    ["M9", 382.860, 85.060],
-    ["M9", 372.060, 85.060],
-    ["M9", 480.060, 85.060],
-    ["M9", 469.260, 85.060],
-    ["M9", 577.260, 85.060],
-    ["M9", 674.460, 85.060],
-    ["M9", 782.460, 85.060],
-    ["M9", 771.660, 85.060],
-    ["M9", 26.460, 135.060],
-    ["M9", 134.460, 135.060],
-    ["M9", 123.660, 135.060],
-    ["M9", 231.660, 135.060],
-    ["M9", 220.860, 135.060],
-    ["M9", 328.860, 135.060],
-    ["M9", 426.060, 135.060],
-    ["M9", 534.060, 135.060],
-    ["M9", 523.260, 135.060],
-    ["M9", 631.260, 135.060],
-    ["M9", 620.460, 135.060],
-    ["M9", 728.460, 135.060],
-    ["M9", 825.660, 135.060],
-    ["M9", 80.460, 185.060],
-    ["M9", 69.660, 185.060],
-    ["M9", 177.660, 185.060],
-    ["M9", 274.860, 185.060],
-    ["M9", 382.860, 185.060],
-    ["M9", 372.060, 185.060],
-    ["M9", 480.060, 185.060],
-    ["M9", 469.260, 185.060],
-    ["M9", 577.260, 185.060],
-    ["M9", 674.460, 185.060],
-    ["M9", 782.460, 185.060],
-    ["M9", 771.660, 185.060],
-    ["M9", 26.460, 235.060],
-    ["M9", 134.460, 235.060],
-    ["M9", 123.660, 235.060],
-    ["M9", 231.660, 235.060],
-    ["M9", 220.860, 235.060],
-    ["M9", 328.860, 235.060],
-    ["M9", 426.060, 235.060],
-    ["M9", 534.060, 235.060],
-    ["M9", 523.260, 235.060],
-    ["M9", 631.260, 235.060],
-    ["M9", 620.460, 235.060],
-    ["M9", 728.460, 235.060],
-    ["M9", 825.660, 235.060],
-    ["M9", 80.460, 285.060],
-    ["M9", 69.660, 285.060],
-    ["M9", 177.660, 285.060],
-    ["M9", 274.860, 285.060],
-    ["M9", 382.860, 285.060],
-    ["M9", 372.060, 285.060],
-    ["M9", 480.060, 285.060],
-    ["M9", 469.260, 285.060],
-    ["M9", 577.260, 285.060],
-    ["M9", 674.460, 285.060],
-    ["M9", 782.460, 285.060],
-    ["M9", 771.660, 285.060],
-    ["M9", 26.460, 335.060],
-    ["M9", 134.460, 335.060],
-    ["M9", 123.660, 335.060],
-    ["M9", 231.660, 335.060],
-    ["M9", 220.860, 335.060],
-    ["M9", 328.860, 335.060],
-    ["M9", 426.060, 335.060],
-    ["M9", 534.060, 335.060],
-    ["M9", 523.260, 335.060],
-    ["M9", 631.260, 335.060],
-    ["M9", 620.460, 335.060],
-    ["M9", 728.460, 335.060],
-    ["M9", 825.660, 335.060],
-    ["M9", 80.460, 385.060],
-    ["M9", 69.660, 385.060],
-    ["M9", 177.660, 385.060],
-    ["M9", 274.860, 385.060],
-    ["M9", 382.860, 385.060],
-    ["M9", 372.060, 385.060],
-    ["M9", 480.060, 385.060],
-    ["M9", 469.260, 385.060],
-    ["M9", 577.260, 385.060],
-    ["M9", 674.460, 385.060],
-    ["M9", 782.460, 385.060],
-    ["M9", 771.660, 385.060],
+    ["M9", 26.460, 37.060],
+    ["M9", 134.460, 37.060],
+    ["M9", 123.660, 37.060],
+    ["M9", 231.660, 37.060],
+    ["M9", 220.860, 37.060],
+    ["M9", 328.860, 37.060],
+    ["M9", 426.060, 37.060],
+    ["M9", 534.060, 37.060],
+    ["M9", 523.260, 37.060],
+    ["M9", 631.260, 37.060],
+    ["M9", 620.460, 37.060],
+    ["M9", 728.460, 37.060],
+    ["M9", 825.660, 37.060],
+    ["M9", 80.460, 87.060],
+    ["M9", 69.660, 87.060],
+    ["M9", 177.660, 87.060],
+    ["M9", 274.860, 87.060],
+    ["M9", 382.860, 87.060],
+    ["M9", 372.060, 87.060],
+    ["M9", 480.060, 87.060],
+    ["M9", 469.260, 87.060],
+    ["M9", 577.260, 87.060],
+    ["M9", 674.460, 87.060],
+    ["M9", 782.460, 87.060],
+    ["M9", 771.660, 87.060],
+    ["M9", 26.460, 137.060],
+    ["M9", 134.460, 137.060],
+    ["M9", 123.660, 137.060],
+    ["M9", 231.660, 137.060],
+    ["M9", 220.860, 137.060],
+    ["M9", 328.860, 137.060],
+    ["M9", 426.060, 137.060],
+    ["M9", 534.060, 137.060],
+    ["M9", 523.260, 137.060],
+    ["M9", 631.260, 137.060],
+    ["M9", 620.460, 137.060],
+    ["M9", 728.460, 137.060],
+    ["M9", 825.660, 137.060],
+    ["M9", 80.460, 187.060],
+    ["M9", 69.660, 187.060],
+    ["M9", 177.660, 187.060],
+    ["M9", 274.860, 187.060],
+    ["M9", 382.860, 187.060],
+    ["M9", 372.060, 187.060],
+    ["M9", 480.060, 187.060],
+    ["M9", 469.260, 187.060],
+    ["M9", 577.260, 187.060],
+    ["M9", 674.460, 187.060],
+    ["M9", 782.460, 187.060],
+    ["M9", 771.660, 187.060],
+    ["M9", 26.460, 237.060],
+    ["M9", 134.460, 237.060],
+    ["M9", 123.660, 237.060],
+    ["M9", 231.660, 237.060],
+    ["M9", 220.860, 237.060],
+    ["M9", 328.860, 237.060],
+    ["M9", 534.060, 237.060],
+    ["M9", 523.260, 237.060],
+    ["M9", 631.260, 237.060],
+    ["M9", 620.460, 237.060],
+    ["M9", 728.460, 237.060],
+    ["M9", 825.660, 237.060],
+    ["M9", 80.460, 287.060],
+    ["M9", 69.660, 287.060],
+    ["M9", 177.660, 287.060],
+    ["M9", 274.860, 287.060],
+    ["M9", 382.860, 287.060],
+    ["M9", 372.060, 287.060],
+    ["M9", 480.060, 287.060],
+    ["M9", 469.260, 287.060],
+    ["M9", 577.260, 287.060],
+    ["M9", 674.460, 287.060],
+    ["M9", 782.460, 287.060],
+    ["M9", 771.660, 287.060],
+    ["M9", 26.460, 337.060],
+    ["M9", 134.460, 337.060],
+    ["M9", 123.660, 337.060],
+    ["M9", 231.660, 337.060],
+    ["M9", 220.860, 337.060],
+    ["M9", 328.860, 337.060],
+    ["M9", 426.060, 337.060],
+    ["M9", 534.060, 337.060],
+    ["M9", 523.260, 337.060],
+    ["M9", 631.260, 337.060],
+    ["M9", 620.460, 337.060],
+    ["M9", 728.460, 337.060],
+    ["M9", 825.660, 337.060],
+    ["M9", 80.460, 387.060],
+    ["M9", 69.660, 387.060],
+    ["M9", 177.660, 387.060],
+    ["M9", 274.860, 387.060],
+    ["M9", 382.860, 387.060],
+    ["M9", 372.060, 387.060],
+    ["M9", 480.060, 387.060],
+    ["M9", 469.260, 387.060],
+    ["M9", 577.260, 387.060],
+    ["M9", 674.460, 387.060],
+    ["M9", 782.460, 387.060],
+    ["M9", 771.660, 387.060],
+    ["M9", 26.460, 437.060],
+    ["M9", 134.460, 437.060],
+    ["M9", 123.660, 437.060],
+    ["M9", 231.660, 437.060],
+    ["M9", 220.860, 437.060],
+    ["M9", 328.860, 437.060],
+    ["M9", 426.060, 437.060],
+    ["M9", 534.060, 437.060],
+    ["M9", 523.260, 437.060],
+    ["M9", 631.260, 437.060],
+    ["M9", 620.460, 437.060],
+    ["M9", 728.460, 437.060],
+    ["M9", 825.660, 437.060],
 ]
 sources.VSS = [
-    ["M9", 75.060, 35.060],
-    ["M9", 183.060, 35.060],
-    ["M9", 172.260, 35.060],
-    ["M9", 280.260, 35.060],
-    ["M9", 269.460, 35.060],
-    ["M9", 377.460, 35.060],
-    ["M9", 474.660, 35.060],
-    ["M9", 582.660, 35.060],
-    ["M9", 571.860, 35.060],
-    ["M9", 679.860, 35.060],
-    ["M9", 669.060, 35.060],
-    ["M9", 777.060, 35.060],
-    ["M9", 31.860, 85.060],
-    ["M9", 21.060, 85.060],
-    ["M9", 129.060, 85.060],
-    ["M9", 226.260, 85.060],
-    ["M9", 334.260, 85.060],
-    ["M9", 323.460, 85.060],
-    ["M9", 431.460, 85.060],
-    ["M9", 420.660, 85.060],
-    ["M9", 528.660, 85.060],
-    ["M9", 625.860, 85.060],
-    ["M9", 733.860, 85.060],
-    ["M9", 723.060, 85.060],
-    ["M9", 831.060, 85.060],
-    ["M9", 820.260, 85.060],
-    ["M9", 75.060, 135.060],
-    ["M9", 183.060, 135.060],
-    ["M9", 172.260, 135.060],
-    ["M9", 280.260, 135.060],
-    ["M9", 269.460, 135.060],
-    ["M9", 377.460, 135.060],
-    ["M9", 474.660, 135.060],
-    ["M9", 582.660, 135.060],
-    ["M9", 571.860, 135.060],
-    ["M9", 679.860, 135.060],
-    ["M9", 669.060, 135.060],
-    ["M9", 777.060, 135.060],
-    ["M9", 31.860, 185.060],
-    ["M9", 21.060, 185.060],
-    ["M9", 129.060, 185.060],
-    ["M9", 226.260, 185.060],
-    ["M9", 334.260, 185.060],
-    ["M9", 323.460, 185.060],
-    ["M9", 528.660, 185.060],
-    ["M9", 625.860, 185.060],
-    ["M9", 733.860, 185.060],
-    ["M9", 723.060, 185.060],
-    ["M9", 831.060, 185.060],
-    ["M9", 820.260, 185.060],
-    ["M9", 75.060, 235.060],
-    ["M9", 183.060, 235.060],
-    ["M9", 172.260, 235.060],
-    ["M9", 280.260, 235.060],
-    ["M9", 269.460, 235.060],
-    ["M9", 377.460, 235.060],
-    ["M9", 474.660, 235.060],
-    ["M9", 582.660, 235.060],
-    ["M9", 571.860, 235.060],
-    ["M9", 679.860, 235.060],
-    ["M9", 669.060, 235.060],
-    ["M9", 777.060, 235.060],
-    ["M9", 31.860, 285.060],
-    ["M9", 21.060, 285.060],
-    ["M9", 129.060, 285.060],
-    ["M9", 226.260, 285.060],
-    ["M9", 334.260, 285.060],
-    ["M9", 323.460, 285.060],
-    ["M9", 431.460, 285.060],
-    ["M9", 420.660, 285.060],
-    ["M9", 528.660, 285.060],
-    ["M9", 625.860, 285.060],
-    ["M9", 733.860, 285.060],
-    ["M9", 723.060, 285.060],
-    ["M9", 831.060, 285.060],
-    ["M9", 820.260, 285.060],
-    ["M9", 75.060, 335.060],
-    ["M9", 183.060, 335.060],
-    ["M9", 172.260, 335.060],
-    ["M9", 280.260, 335.060],
-    ["M9", 269.460, 335.060],
-    ["M9", 377.460, 335.060],
-    ["M9", 474.660, 335.060],
-    ["M9", 582.660, 335.060],
-    ["M9", 571.860, 335.060],
-    ["M9", 679.860, 335.060],
-    ["M9", 669.060, 335.060],
-    ["M9", 777.060, 335.060],
-    ["M9", 31.860, 385.060],
-    ["M9", 21.060, 385.060],
-    ["M9", 129.060, 385.060],
-    ["M9", 226.260, 385.060],
-    ["M9", 334.260, 385.060],
-    ["M9", 323.460, 385.060],
-    ["M9", 431.460, 385.060],
-    ["M9", 420.660, 385.060],
-    ["M9", 528.660, 385.060],
-    ["M9", 625.860, 385.060],
-    ["M9", 733.860, 385.060],
-    ["M9", 723.060, 385.060],
-    ["M9", 831.060, 385.060],
-    ["M9", 820.260, 385.060],
+    ["M9", 75.060, 37.060],
+    ["M9", 183.060, 37.060],
+    ["M9", 172.260, 37.060],
+    ["M9", 280.260, 37.060],
+    ["M9", 269.460, 37.060],
+    ["M9", 377.460, 37.060],
+    ["M9", 474.660, 37.060],
+    ["M9", 582.660, 37.060],
+    ["M9", 571.860, 37.060],
+    ["M9", 679.860, 37.060],
+    ["M9", 669.060, 37.060],
+    ["M9", 777.060, 37.060],
+    ["M9", 31.860, 87.060],
+    ["M9", 21.060, 87.060],
+    ["M9", 129.060, 87.060],
+    ["M9", 226.260, 87.060],
+    ["M9", 334.260, 87.060],
+    ["M9", 323.460, 87.060],
+    ["M9", 431.460, 87.060],
+    ["M9", 420.660, 87.060],
+    ["M9", 528.660, 87.060],
+    ["M9", 625.860, 87.060],
+    ["M9", 733.860, 87.060],
+    ["M9", 723.060, 87.060],
+    ["M9", 831.060, 87.060],
+    ["M9", 820.260, 87.060],
+    ["M9", 75.060, 137.060],
+    ["M9", 183.060, 137.060],
+    ["M9", 172.260, 137.060],
+    ["M9", 280.260, 137.060],
+    ["M9", 269.460, 137.060],
+    ["M9", 377.460, 137.060],
+    ["M9", 474.660, 137.060],
+    ["M9", 582.660, 137.060],
+    ["M9", 571.860, 137.060],
+    ["M9", 679.860, 137.060],
+    ["M9", 669.060, 137.060],
+    ["M9", 777.060, 137.060],
+    ["M9", 31.860, 187.060],
+    ["M9", 21.060, 187.060],
+    ["M9", 129.060, 187.060],
+    ["M9", 226.260, 187.060],
+    ["M9", 334.260, 187.060],
+    ["M9", 323.460, 187.060],
+    ["M9", 431.460, 187.060],
+    ["M9", 420.660, 187.060],
+    ["M9", 528.660, 187.060],
+    ["M9", 625.860, 187.060],
+    ["M9", 733.860, 187.060],
+    ["M9", 723.060, 187.060],
+    ["M9", 831.060, 187.060],
+    ["M9", 820.260, 187.060],
+    ["M9", 75.060, 237.060],
+    ["M9", 183.060, 237.060],
+    ["M9", 172.260, 237.060],
+    ["M9", 280.260, 237.060],
+    ["M9", 269.460, 237.060],
+    ["M9", 377.460, 237.060],
+    ["M9", 474.660, 237.060],
+    ["M9", 582.660, 237.060],
+    ["M9", 571.860, 237.060],
+    ["M9", 679.860, 237.060],
+    ["M9", 669.060, 237.060],
+    ["M9", 777.060, 237.060],
+    ["M9", 31.860, 287.060],
+    ["M9", 21.060, 287.060],
+    ["M9", 129.060, 287.060],
+    ["M9", 226.260, 287.060],
+    ["M9", 334.260, 287.060],
+    ["M9", 323.460, 287.060],
+    ["M9", 431.460, 287.060],
+    ["M9", 420.660, 287.060],
+    ["M9", 528.660, 287.060],
+    ["M9", 625.860, 287.060],
+    ["M9", 733.860, 287.060],
+    ["M9", 723.060, 287.060],
+    ["M9", 831.060, 287.060],
+    ["M9", 820.260, 287.060],
+    ["M9", 75.060, 337.060],
+    ["M9", 183.060, 337.060],
+    ["M9", 172.260, 337.060],
+    ["M9", 280.260, 337.060],
+    ["M9", 269.460, 337.060],
+    ["M9", 377.460, 337.060],
+    ["M9", 474.660, 337.060],
+    ["M9", 582.660, 337.060],
+    ["M9", 571.860, 337.060],
+    ["M9", 679.860, 337.060],
+    ["M9", 669.060, 337.060],
+    ["M9", 777.060, 337.060],
+    ["M9", 31.860, 387.060],
+    ["M9", 21.060, 387.060],
+    ["M9", 129.060, 387.060],
+    ["M9", 226.260, 387.060],
+    ["M9", 334.260, 387.060],
+    ["M9", 323.460, 387.060],
+    ["M9", 431.460, 387.060],
+    ["M9", 420.660, 387.060],
+    ["M9", 528.660, 387.060],
+    ["M9", 625.860, 387.060],
+    ["M9", 733.860, 387.060],
+    ["M9", 723.060, 387.060],
+    ["M9", 831.060, 387.060],
+    ["M9", 820.260, 387.060],
+    ["M9", 75.060, 437.060],
+    ["M9", 183.060, 437.060],
+    ["M9", 172.260, 437.060],
+    ["M9", 280.260, 437.060],
+    ["M9", 269.460, 437.060],
+    ["M9", 377.460, 437.060],
+    ["M9", 474.660, 437.060],
+    ["M9", 582.660, 437.060],
+    ["M9", 571.860, 437.060],
+    ["M9", 679.860, 437.060],
+    ["M9", 669.060, 437.060],
+    ["M9", 777.060, 437.060],
 ]
