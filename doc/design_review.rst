@@ -74,7 +74,9 @@ First review
        period by 65 ps.
      - Broadcast registers near the middle of the slice, hops of at most about
        530 um.
-     - placed timing of the slice at the slow corner
+     - placed timing of the slice at the slow corner; still open, since
+       ``slice-route-9`` places at -94.3 ps and routes at -207.5 ps, the
+       broadcast hops among the worst paths (``runs/slice-route-10``)
    * - DR-8
      - medium
      - A 48 um keep-out within 20 um of the die centre always covers the
