@@ -111,6 +111,12 @@ module bfc_allocator
     logic                  backlog_empty;
     logic                  backlog_read;
     logic                  backlog_write;
+    logic                  read_if_issued;
+    logic                  valid_if_issued;
+    logic                  valid_if_held;
+    logic [INDEX_BITS-1:0] index_if_issued;
+    logic [COUNT_BITS-1:0] count_if_issued;
+    logic [COUNT_BITS-1:0] count_if_held;
 
     // lane head
     assign head_miss[l]    = held_valid ? ~held_pass : pushed_valid[l] & ~pushed_pass[l];
@@ -124,7 +130,18 @@ module bfc_allocator
     // issued, the record moves to the head register and its entry is skipped.
     assign backlog_empty = (backlog_count == '0);
     assign backlog_write = pushed_valid[l] & held_valid;
-    assign backlog_read  = held_valid & issue[l] & (~backlog_empty | pushed_valid[l]);
+    assign backlog_read  = read_if_issued & issue[l];
+
+    // The issue is decided late in the cycle, by the bank grants, so the next
+    // head flag, read index and count are prepared for both outcomes and the
+    // issue picks one last.
+    assign read_if_issued  = held_valid & (~backlog_empty | pushed_valid[l]);
+    assign valid_if_issued = read_if_issued;
+    assign valid_if_held   = held_valid | pushed_valid[l];
+    assign index_if_issued = read_if_issued ? advance(read_index) : read_index;
+    assign count_if_held   = backlog_write ? backlog_count + 1'b1 : backlog_count;
+    assign count_if_issued = (backlog_write == read_if_issued) ? backlog_count :
+                             backlog_write ? backlog_count + 1'b1 : backlog_count - 1'b1;
 
     // oldest backlog entry
     always_comb begin
@@ -145,26 +162,12 @@ module bfc_allocator
         backlog_count <= '0;
       end
       else begin
-        if (!held_valid) begin
-          held_valid <= pushed_valid[l] & ~issue[l];
-        end
-        else if (issue[l]) begin
-          held_valid <= ~backlog_empty | pushed_valid[l];
-        end
-
-        if (backlog_read) begin
-          read_index <= advance(read_index);
-        end
+        held_valid    <= issue[l] ? valid_if_issued : valid_if_held;
+        read_index    <= issue[l] ? index_if_issued : read_index;
+        backlog_count <= issue[l] ? count_if_issued : count_if_held;
 
         if (backlog_write) begin
           write_index <= advance(write_index);
-        end
-
-        if (backlog_write && !backlog_read) begin
-          backlog_count <= backlog_count + 1'b1;
-        end
-        else if (backlog_read && !backlog_write) begin
-          backlog_count <= backlog_count - 1'b1;
         end
       end
     end
