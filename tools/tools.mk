@@ -24,6 +24,8 @@ PNR_SHELL = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
 # settings of the router's own, sourced by the flow's repair hooks
 export PNR_SETTINGS = $(CURDIR)/tools/pnr_settings.tcl
+# and the slice's own, sourced by flow/bfc_slice/router_settings.tcl
+export PNR_SLICE_SETTINGS = $(CURDIR)/tools/pnr_slice_settings.tcl
 
 # the router's deadline for a detailed route that does not converge
 export PNR_ROUTE_DEADLINE = $(CURDIR)/tools/hooks/route_deadline.tcl
