@@ -11,17 +11,24 @@ THREADS = 4
 RTL = rtl/bfc_pkg.sv $(filter-out rtl/bfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # libraries
-VTS = RVT LVT
-SLOW_LIBS = $(foreach vt,$(VTS), \
+cell_libs = $(foreach vt,$(1), \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+# Synthesis of both levels and the tile's layout take RVT and LVT cells. The
+# slice's layout may also take SLVT cells, which the specification allows on
+# up to a quarter of the cells (make check-targets counts them).
+VTS = RVT LVT
+SLOW_LIBS = $(call cell_libs,$(VTS))
+SLICE_VTS = RVT LVT SLVT
+SLICE_SLOW_LIBS = $(call cell_libs,$(SLICE_VTS))
 SRAM_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+SLICE_CELL_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 # synthesis settings

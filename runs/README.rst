@@ -68,6 +68,11 @@ Record                              What it decided
                                     registers, issue records, layer ranges
                                     for long hops, reset copies; not taken
                                     (``slice-route-11``, ``slice-route-12``)
+:doc:`slice-route-13`               SLVT cells in the slice's repairs, the
+                                    router's crosstalk cures off, edge
+                                    registers, stage sources traced through
+                                    repeaters, the allocator's late choice:
+                                    placed -31.9 ps, routed -77.5 ps
 =================================== ===========================================
 
 ``slice-synth-1`` is the first synthesis of the slice with the tiles and the

@@ -56,3 +56,4 @@ slice-route-9,2026-12-25,f528a5d,bfc_slice,route,-207.5,-95820.8,-3.9,656,0,1977
 slice-route-10,2026-12-25,8932866+,bfc_slice,route,,,,3416,721855,,
 slice-route-11,2026-12-25,8932866+,bfc_slice,route,,,,342,1303,,
 slice-route-12,2026-12-25,8932866+,bfc_slice,route,-366.1,-164182.7,-14.6,214,0,197995,214513
+slice-route-13,2026-12-25,5b435c1+,bfc_slice,route,-77.5,-9111.8,-0.8,129,0,191180,153940

@@ -11,7 +11,8 @@ KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef
 LEFS = [KIT / name for name in ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
                                 "fakeram_256x128.lef", "fakeram_256x64.lef")]
 LEVEL_LEFS = {"bfc_tile": [],
-              "bfc_slice": [ROOT / "views/thermal_sensor.lef", ROOT / "build/bfc_tile/views/bfc_tile.lef"]}
+              "bfc_slice": [KIT / "asap7sc7p5t_28_SL_1x_220121a.lef", ROOT / "views/thermal_sensor.lef",
+                            ROOT / "build/bfc_tile/views/bfc_tile.lef"]}
 TOP_LAYER = {"bfc_tile": "M6", "bfc_slice": "M7"}
 ORIENT = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
           "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),

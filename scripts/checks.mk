@@ -20,7 +20,7 @@ $(TILE)/final_clocks.rpt: $(TILE_FINAL_DB) flow/common/report_clocks.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SHELL) flow/common/report_clocks.tcl > $@
 
 $(SLICE)/final_clocks.rpt: $(SLICE_FINAL_DB) flow/common/report_clocks.tcl
-	CLOCK_LIBS="$(SLOW_LIBS) $(TILE_VIEWS)/bfc_tile_ss.lib views/thermal_sensor_ss.lib" CLOCK_BLOCKS=bfc_tile \
+	CLOCK_LIBS="$(SLICE_SLOW_LIBS) $(TILE_VIEWS)/bfc_tile_ss.lib views/thermal_sensor_ss.lib" CLOCK_BLOCKS=bfc_tile \
 	CLOCK_SKIP_PORTS="scan_*" LAYOUT_DB=$(SLICE_FINAL_DB) LAYOUT_SDC="constraints/bfc_slice_func.sdc $(SLICE_SDC)" \
 	LAYOUT_SPEF=$(wildcard $(SLICE)/final_slow.spef) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SHELL) flow/common/report_clocks.tcl > $@

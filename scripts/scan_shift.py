@@ -14,6 +14,7 @@ CELL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
 LEFS = [PLATFORM / "lef/asap7sc7p5t_28_R_1x_220121a.lef", PLATFORM / "lef/asap7sc7p5t_28_L_1x_220121a.lef",
+        PLATFORM / "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
         PLATFORM / "lef/fakeram_256x128.lef", PLATFORM / "lef/fakeram_256x64.lef",
         ROOT / "views/thermal_sensor.lef"]
 SIMULATE = ROOT / "tools/hooks/simulate"
@@ -347,15 +348,16 @@ def write_netlist(database, netlist, out):
 
 
 def cell_models(out):
-    """The kit's models, with a copy renamed for the low-threshold cells."""
+    """The kit's models, with copies renamed for the low and super-low threshold cells."""
     files = [CELL_MODELS / name for name in CELL_FILES] + [CELL_MODELS / "empty.v"]
     models = out / "models"
     models.mkdir(exist_ok=True)
     for name in CELL_FILES:
         text = (CELL_MODELS / name).read_text()
-        lvt = models / name.replace("_RVT_", "_LVT_")
-        lvt.write_text(text.replace("_ASAP7_75t_R", "_ASAP7_75t_L"))
-        files.append(lvt)
+        for vt, suffix in (("LVT", "L"), ("SLVT", "SL")):
+            copy = models / name.replace("_RVT_", f"_{vt}_")
+            copy.write_text(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{suffix}"))
+            files.append(copy)
     return files
 
 

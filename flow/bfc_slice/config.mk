@@ -13,7 +13,10 @@ export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
 export SDC_FILE = $(SLICE_SDC)
 
 # libraries at the slow and fast corners, with the views of the tile and sensor
-export ASAP7_USE_VT = RVT LVT
+# The repairs may take SLVT cells, which the specification allows on up to a
+# quarter of the cells: with them the placed slack of slice-route-9's netlist
+# went from -94.3 to -58.6 ps, on 17% of the cells (runs/slice-route-13).
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/bfc_tile.lef $(SENSOR_VIEWS)/thermal_sensor.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/bfc_tile_ss.lib $(SENSOR_VIEWS)/thermal_sensor_ss.lib
@@ -59,7 +62,7 @@ export SCAN_SCRIPT = $(COMMON_DIR)/scan.tcl
 
 # placement and routing layers
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/place_registers.tcl
-export POST_RESIZE_TCL = $(COMMON_DIR)/repair_place.tcl
+export POST_RESIZE_TCL = $(SLICE_DIR)/repair_place.tcl
 export PLACE_DENSITY = 0.40
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -2,6 +2,7 @@
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints can only find once the tree is built, so they are read again.
 set ::clock_tree_built 1
+source [file join [file dirname [file normalize [info script]]] router_settings.tcl]
 read_sdc $::env(SLICE_REPAIR_SDC)
 estimate_parasitics -placement
 

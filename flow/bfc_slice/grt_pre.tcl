@@ -8,3 +8,6 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
+
+# the router's settings for the repairs after global routing
+source [file join [file dirname [file normalize [info script]]] router_settings.tcl]

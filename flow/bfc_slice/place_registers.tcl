@@ -81,6 +81,39 @@ proc source_point { net } {
   return {}
 }
 
+# point that drives a net, seen back through up to eight repeaters that drive
+# nothing else, and those repeaters, the nearest first
+proc source_chain { net } {
+  set chain {}
+  for { set depth 0 } { $depth <= 8 } { incr depth } {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq {} } {
+      return [list [source_point $net] $chain]
+    }
+    set inst [$driver getInst]
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isInputSignal }] 0]]
+    if { $depth == 8 || ![is_repeater $inst] || $loads != 1 } {
+      return [list [iterm_xy $driver] $chain]
+    }
+    set input {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input eq {} || [$input getSigType] ne "SIGNAL" } {
+      return [list [iterm_xy $driver] $chain]
+    }
+    lappend chain $inst
+    set net $input
+  }
+}
+
 # Bank multiplexers
 # Global placement packs all eight banks' multiplexers into one block north
 # of the sensor, where their 2,640 inputs and 2,640 outputs overflow every
@@ -298,6 +331,168 @@ dict for {lane tile_inst} $tiles {
   translate_group [lsort -unique $cells] $x $y
 }
 
+# Edge registers
+# Global placement drew each lane's key input registers 170 to 230 um in from
+# the west edge, towards the transport register, and the result registers
+# 300 um in from the east edge, so that the paths from the key inputs and to
+# the result outputs, which the port budgets leave less than half a cycle,
+# missed by up to 94 ps (runs/slice-route-9). Each input register now stands
+# at the west edge beside its key pin, with the lane's valid, ready and credit
+# registers and the input clock gate beside its key_valid pin, and each
+# result register at the east edge beside its pin, each with the logic of its
+# fan-in. A cell in the fan-in of several goes to the centre of their places.
+set edge_inset [expr { 8 * $dbu }]
+set west_x [expr { [$core xMin] + $edge_inset }]
+set east_x [expr { [$core xMax] - $edge_inset }]
+set ::aims {}
+proc port_y { name } {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm eq "NULL" } {
+    error "place_registers: no port $name"
+  }
+  return [lindex [bterm_xy $bterm] 1]
+}
+set ::roots {}
+proc aim { inst x y } {
+  dict lappend ::aims $inst [list $x $y]
+  dict set ::roots $inst 1
+  # the repeaters on its output
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set repeaters {}
+      load_points [$iterm getNet] repeaters
+      foreach repeater $repeaters {
+        dict lappend ::aims $repeater [list $x $y]
+        dict set ::roots $repeater 1
+      }
+    }
+  }
+  set cone {}
+  fanin_cone $inst cone 0
+  dict for {cell flag} $cone {
+    dict lappend ::aims $cell [list $x $y]
+  }
+}
+
+# A cell of a fan-in moves only if all that it drives moves too: the
+# reset and the shared enables stay where they are.
+proc drives_only { inst movable } {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { [llength [$net getBTerms]] > 0 } {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] && ![dict exists $movable [$load getInst]] } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set key_bits 296
+dict for {lane tile_inst} $tiles {
+  foreach inst [db_insts u_key_transport.g_lane\[$lane\].input_data*] {
+    if { ![regexp {input_data\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> bit] } {
+      error "place_registers: no bit in [$inst getName]"
+    }
+    aim $inst $west_x [port_y key_data\[[expr { $key_bits * $lane + $bit }]\]]
+  }
+  set y [port_y key_valid\[$lane\]]
+  foreach pattern {input_valid* ready* outstanding* return_west* u_input_gate*} {
+    foreach inst [db_insts u_key_transport.g_lane\[$lane\].$pattern] {
+      aim $inst $west_x $y
+    }
+  }
+}
+foreach inst [db_insts u_result_crossbar.res_*] {
+  if { ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  if { ![regexp {^u_result_crossbar\.(res_[a-z_]+\[\d+\])} [string map {\\ ""} [$inst getName]] -> port] } {
+    error "place_registers: no port for [$inst getName]"
+  }
+  aim $inst $east_x [port_y $port]
+  # the cells between the register and its pin
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  for { set depth 0 } { $depth < 4 } { incr depth } {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq {} || [[$driver getMaster] isSequential] } {
+      break
+    }
+    dict lappend ::aims $driver [list $east_x [port_y $port]]
+    dict set ::roots $driver 1
+    set input {}
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input eq {} } {
+      break
+    }
+    set net $input
+  }
+}
+# Issue records
+# The allocator's issue records are delayed thirteen cycles on the way to the
+# result registers, which now stand at the east edge. Each lane's record
+# stages are spread evenly from the allocator's issue registers to its result
+# pins, so that no cycle of the delay line carries the whole distance, each
+# with the logic of its input (the reset gate) and the repeaters of its output.
+set records 0
+lassign [centre [lmap inst [db_insts u_allocator.issue_*] { $inst getLocation }]] issue_x issue_y
+foreach inst [db_insts u_result_crossbar.record_*] {
+  if { ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  if { ![regexp {record_([a-z]+)\[(\d+)\]\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> kind stage bit] } {
+    error "place_registers: no stage in [$inst getName]"
+  }
+  set lane [expr { $kind eq "bank" ? $bit / 3 : $bit }]
+  set fraction [expr { ($stage + 1) / 13.0 }]
+  set x [expr { int($issue_x + ($east_x - $issue_x) * $fraction) }]
+  set y [expr { int($issue_y + ([port_y res_valid\[$lane\]] - $issue_y) * $fraction) }]
+  aim $inst $x $y
+  incr records
+}
+puts "Issue records: $records registers"
+
+set movable $::roots
+set changed 1
+while { $changed } {
+  set changed 0
+  dict for {inst points} $::aims {
+    if { ![dict exists $movable $inst] && [drives_only $inst $movable] } {
+      dict set movable $inst 1
+      set changed 1
+    }
+  }
+}
+set moved 0
+set kept 0
+dict for {inst points} $::aims {
+  if { ![dict exists $movable $inst] } {
+    incr kept
+    continue
+  }
+  lassign [centre $points] x y
+  set x [expr { max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth])) }]
+  set y [expr { max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight])) }]
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "Edge registers: moved $moved cells, kept $kept shared cells of their fan-in"
+
 set moves {}
 foreach pattern $stage_patterns {
   foreach inst [db_insts $pattern] {
@@ -313,9 +508,9 @@ foreach pattern $stage_patterns {
       }
       set name [[$iterm getMTerm] getName]
       if { $name eq "D" } {
-        set point [source_point $net]
-        if { $point ne {} } {
-          lappend points $point
+        lassign [source_chain $net] source chain
+        if { $source ne {} } {
+          lappend points $source
         }
       } elseif { [$iterm isOutputSignal] } {
         lappend points {*}[load_points $net repeaters]
@@ -333,6 +528,14 @@ foreach pattern $stage_patterns {
     lappend moves $inst $x $y
     foreach repeater $repeaters {
       lappend moves $repeater $x $y
+    }
+    # The repeaters on the way in are spread evenly from the source to the
+    # register.
+    set count [llength $chain]
+    for { set k 0 } { $k < $count && $source ne {} } { incr k } {
+      set fraction [expr { ($k + 1) / double($count + 1) }]
+      lappend moves [lindex $chain $k] [expr { $x + ([lindex $source 0] - $x) * $fraction }] \
+        [expr { $y + ([lindex $source 1] - $y) * $fraction }]
     }
   }
 }

@@ -5,7 +5,7 @@
 # views, so the tree drives each tile pin early by that much.
 export PRE_CTS_TCL = $(SLICE_DIR)/cts_pre.tcl
 export CTS_ARGS = -max_skew 20 -buf_list "$(CTS_BUFFERS)"
-CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 5

@@ -2,6 +2,8 @@
 
 TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+SLICE_TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLICE_SLOW_LIBS))
+SLICE_FAST_LIBS = $(subst _SS_,_FF_,$(SLICE_SLOW_LIBS))
 
 # tile views, from the routed tile with its extracted wires
 # Each corner is written in a session of its own, from the flow constraints
@@ -49,7 +51,8 @@ SLICE_RUN = $(MAKE) -f $(FLOW_HOME)/Makefile $(PNR_FLOW_ARGS) \
   TILE_VIEWS=$(CURDIR)/$(TILE_VIEWS) TILE_GDS=$(CURDIR)/$(TILE)/final_merge.gds \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 SLICE_SCRIPTS = flow/bfc_slice/config.mk $(addprefix flow/bfc_slice/,macros.tcl pins.tcl pdn.tcl keepout.tcl \
-  scan_swap.tcl scan_stitch.tcl place_registers.tcl) flow/common/scan.tcl flow/common/repair_place.tcl
+  scan_swap.tcl scan_stitch.tcl place_registers.tcl repair_place.tcl router_settings.tcl) flow/common/scan.tcl \
+  flow/common/repair_place.tcl $(PNR_SETTINGS) $(PNR_SLICE_SETTINGS)
 SLICE_VIEWS = $(TILE_VIEWS)/bfc_tile.lef $(TILE_VIEWS)/bfc_tile_ss.lib $(TILE_VIEWS)/bfc_tile_ff.lib \
   views/thermal_sensor.lef views/thermal_sensor_ss.lib views/thermal_sensor_ff.lib
 
@@ -71,7 +74,7 @@ $(SLICE)/floorplan.def: $(SLICE_FLOW)/netlist.stamp
 $(SLICE)/floorplan.png: LAYOUT_VIEW = grid
 $(SLICE)/placed.png: LAYOUT_VIEW = cells
 $(SLICE)/floorplan.png $(SLICE)/placed.png: $(SLICE)/%.png: $(SLICE)/%.def
-	LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TILE_VIEWS)/bfc_tile.lef views/thermal_sensor.lef" LAYOUT_DEF=$< \
+	LAYOUT_LEFS="$(TECH_LEF) $(SLICE_CELL_LEFS) $(TILE_VIEWS)/bfc_tile.lef views/thermal_sensor.lef" LAYOUT_DEF=$< \
 	LAYOUT_IMAGE=$@ LAYOUT_VIEW=$(LAYOUT_VIEW) LAYOUT_WIDTH=4000 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl > $@.log 2>&1
 
@@ -86,7 +89,7 @@ $(SLICE)/placed.def: $(SLICE)/floorplan.def
 # in the func mode of the sign-off, whose case analysis and cut scan ports come first
 SLICE_TIMING = LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_SDC="constraints/bfc_slice_func.sdc $(SLICE_SDC)" \
   PLATFORM_DIR=$(PLATFORM_DIR) \
-  SLOW_LIBS="$(SLOW_LIBS) $(TILE_VIEWS)/bfc_tile_ss.lib views/thermal_sensor_ss.lib"
+  SLOW_LIBS="$(SLICE_SLOW_LIBS) $(TILE_VIEWS)/bfc_tile_ss.lib views/thermal_sensor_ss.lib"
 $(SLICE)/placed_timing.rpt: $(SLICE)/placed.def flow/common/report_timing.tcl
 	$(SLICE_TIMING) $(PNR_SHELL) flow/common/report_timing.tcl > $@
 
@@ -107,7 +110,7 @@ $(SLICE)/placed_scan.rpt: $(SLICE)/placed.def
 BUMP_PITCH = 50
 $(SLICE)/bumps.toml $(SLICE)/placed_ir.rpt &: $(SLICE)/placed.def flow/bfc_slice/bumps.tcl
 	LAYOUT_DB=$(SLICE_RESULTS)/3_place.odb LAYOUT_SDC=$(SLICE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	TYPICAL_LIBS="$(TYPICAL_LIBS) $(TILE_VIEWS)/bfc_tile_tt.lib views/thermal_sensor_tt.lib" \
+	TYPICAL_LIBS="$(SLICE_TYPICAL_LIBS) $(TILE_VIEWS)/bfc_tile_tt.lib views/thermal_sensor_tt.lib" \
 	BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=16 BUMP_TOML=$(SLICE)/bumps.toml BUMP_DIR=$(SLICE) \
 	TILE_POWER=0.037 SUPPLY=0.7 $(PNR_SHELL) flow/bfc_slice/bumps.tcl > $(SLICE)/placed_ir.rpt
 
@@ -117,8 +120,8 @@ early-slice: $(SLICE)/placed.def
 
 # clock tree, with the repair after it
 SLICE_CLOCK_SCRIPTS = flow/bfc_slice/route.mk flow/bfc_slice/cts_pre.tcl flow/bfc_slice/cts_post.tcl
-SLICE_LIBS_slow = $(SLOW_LIBS) $(TILE_VIEWS)/bfc_tile_ss.lib views/thermal_sensor_ss.lib
-SLICE_LIBS_fast = $(FAST_LIBS) $(TILE_VIEWS)/bfc_tile_ff.lib views/thermal_sensor_ff.lib
+SLICE_LIBS_slow = $(SLICE_SLOW_LIBS) $(TILE_VIEWS)/bfc_tile_ss.lib views/thermal_sensor_ss.lib
+SLICE_LIBS_fast = $(SLICE_FAST_LIBS) $(TILE_VIEWS)/bfc_tile_ff.lib views/thermal_sensor_ff.lib
 SLICE_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SDC=$(SLICE_SDC) CORNER=$* LAYOUT_LIBS="$(SLICE_LIBS_$*)"
 
 .PHONY: cts-slice route-slice final-slice
@@ -194,7 +197,7 @@ $(SLICE)/final_scan.rpt: $(SLICE_FINAL_DB)
 
 $(SLICE)/final.png: LAYOUT_VIEW = cells
 $(SLICE)/final.png: $(SLICE)/final.def
-	LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TILE_VIEWS)/bfc_tile.lef views/thermal_sensor.lef" LAYOUT_DEF=$< \
+	LAYOUT_LEFS="$(TECH_LEF) $(SLICE_CELL_LEFS) $(TILE_VIEWS)/bfc_tile.lef views/thermal_sensor.lef" LAYOUT_DEF=$< \
 	LAYOUT_IMAGE=$@ LAYOUT_VIEW=$(LAYOUT_VIEW) LAYOUT_WIDTH=4000 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/save_image.tcl > $@.log 2>&1
 
@@ -207,8 +210,8 @@ $(SLICE)/flat_slow.rpt $(SLICE)/flat_fast.rpt: $(SLICE)/flat_%.rpt: $(SLICE)/fin
 	TILE_NETLIST=$(TILE)/final.v SLICE_NETLIST=$(SLICE)/final.v TILE_SPEF=$(TILE)/final_$*.spef \
 	SLICE_SPEF=$(SLICE)/final_$*.spef FLAT_SDC="constraints/bfc_slice_func.sdc $(SLICE_SDC)" CORNER=$* \
 	$(PNR_SHELL) flow/bfc_slice/flat_timing.tcl > $@
-SLICE_CELL_LIBS_slow = $(SLOW_LIBS)
-SLICE_CELL_LIBS_fast = $(FAST_LIBS)
+SLICE_CELL_LIBS_slow = $(SLICE_SLOW_LIBS)
+SLICE_CELL_LIBS_fast = $(SLICE_FAST_LIBS)
 SENSOR_CORNER_slow = ss
 SENSOR_CORNER_fast = ff
 
