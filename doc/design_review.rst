@@ -74,9 +74,13 @@ First review
        period by 65 ps.
      - Broadcast registers near the middle of the slice, hops of at most about
        530 um.
-     - placed timing of the slice at the slow corner; still open, since
-       ``slice-route-9`` places at -94.3 ps and routes at -207.5 ps, the
-       broadcast hops among the worst paths (``runs/slice-route-10``)
+     - placed timing of the slice at the slow corner: since
+       ``slice-route-13`` the broadcast stage meets it (the slice places at
+       -31.9 ps, all 16 failing ends in the allocator and the configuration
+       bus), and the spine's cuts use at most 92% of their tracks after global
+       placement (channel 2-3); routed, the broadcast copies' hops into the
+       bank multiplexers still miss by up to 77.5 ps
+       (``runs/slice-route-13``)
    * - DR-8
      - medium
      - A 48 um keep-out within 20 um of the die centre always covers the
