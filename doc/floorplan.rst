@@ -530,7 +530,13 @@ Placement
 ---------
 
 Global placement runs timing-driven and routability-driven at a density of
-0.40, and a setup repair follows before legalization. The spine is mostly
+0.40, and a setup repair follows before legalization. The slice's repairs
+may take SLVT cells, which the specification allows on up to a quarter of
+the cells (21.4% of the routed cells in ``slice-route-13``); synthesis and
+the tile keep to RVT and LVT. The router's settings for the slice turn off
+its buffering against crosstalk over the tiles, which no limit of the
+sign-off asks for and which strung the broadcast hops with a repeater every
+10 to 20 um (``tools/README.rst``). The spine is mostly
 empty, so the low density costs nothing and gives the crossbar room for its
 wires. Left alone, the placer puts every stage register beside the end of its
 path that has more pins, and packs the eight banks' multiplexers into one
@@ -549,8 +555,19 @@ placement that scan stitching needs and again after global placement:
   row;
 * each lane's launch transport register to halfway from its tile to the
   copies on its own side;
+* each lane's key input registers to the west edge beside their key pins,
+  with the lane's valid, ready and credit registers and its input clock gate
+  beside its ``key_valid`` pin, and each result register to the east edge
+  beside its pin, each with the cells of its fan-in that serve it alone, as
+  the plan has them at the edges;
+* each lane's issue records spread evenly from the allocator's issue
+  registers to the lane's result pins;
 * every other stage register (key transport, result transport, the table bus
-  and reset copies) to the middle of the box around its source and its loads.
+  and reset copies) to the middle of the box around its source and its loads,
+  the source traced back through up to eight repeaters that drive nothing
+  else, which are then spread along the way. Taken from the repeater beside
+  it, lane 7's key transport register stood 560 um from its input register
+  and 100 um from its tile (``runs/slice-route-13``).
 
 Groups move as a whole and keep the spread that global placement gave them.
 A request then crosses the sensor's column once, on its way to the far copy,
@@ -563,8 +580,8 @@ the placement above routes with none (``runs/slice-route-8``).
 Clock tree and routing
 ----------------------
 
-The tree is built by the flow's tree builder from low-threshold buffers with
-a skew bound of 20 ps, and the tiles' clock pins take the insertion delay of
+The tree is built by the flow's tree builder from super-low-threshold
+(SLVT) buffers with a skew bound of 20 ps, and the tiles' clock pins take the insertion delay of
 their views, so each tile pin is driven early by that much. The trunk from
 the north pin down the central channel and the branch point north of the
 sensor are what the builder chose, not drawn by hand. The repair after the
