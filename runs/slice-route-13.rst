@@ -84,15 +84,24 @@ and stage sources traced through            -31.9      -150       -89.3      -52
 repeaters (this run)
 and ``-area_per_period 20``,                -4.0       -4         -54.6      -20.8      37.6%
 ``-close_reachable 1`` (too much SLVT)
+and ``-area_per_period 5``,                 -2.4       -8         -53.9      -23.1      31.0%
+``-close_reachable 1`` (too much SLVT)
+and ``-close_reachable 1`` alone            0          0          -87.9      -3.9       24.0%
 =========================================== ========== ========== ========== ========== ======
 
 (a) The flow's repair after global routing ended at -272.5 ps, on a
 broadcast copy to a bank transport register. (b) -277.4 ps, on the key
 transport into tile 7.
 
-The last trial meets the placement by a wide margin but puts 37.6% of the
-cells on SLVT, over the quarter that the specification allows, and was not
-taken. A run at a lower price of area was started for the next layout.
+The trials with a higher price of area meet the placement by a wide margin
+but put 31.0% and 37.6% of the cells on SLVT, over the quarter that the
+specification allows, and were not taken. The repair's option to close the
+ends within reach as well (``-close_reachable 1``), at the default price,
+met the placement with no failing end and cut the total after global routing
+from -52.4 to -3.9 ns with the same worst path, at 24.0% SLVT, so close to
+the bound that the later repairs could pass it. It came after this run had
+started and is left for the next layout, with a check of the SLVT share
+after routing.
 
 The whole layout
 ================
