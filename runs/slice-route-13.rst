@@ -56,7 +56,8 @@ Trial runs
 ==========
 
 Each trial ran from a netlist through placement, most of them through the
-clock tree and the global route, on four threads (three for the last two).
+clock tree and the global route, on four threads (three for the last four;
+the last two started from the placement of the one before them).
 "Placed" is the worst slack and total at the slow corner in the func mode
 with placement parasitics, as ``make place-slice`` reports it. "Global
 route" is the same mode with global-route parasitics and the built clock
@@ -87,6 +88,10 @@ and ``-area_per_period 20``,                -4.0       -4         -54.6      -20
 and ``-area_per_period 5``,                 -2.4       -8         -53.9      -23.1      31.0%
 ``-close_reachable 1`` (too much SLVT)
 and ``-close_reachable 1`` alone            0          0          -87.9      -3.9       24.0%
+and the clock gates cloned by the tree                            -87.9      -3.9       24.0%
+builder (no change)
+and ``repair_clock_tree`` before the                              -52.4      -2.0       25.9%
+repair after the tree (too much SLVT)
 =========================================== ========== ========== ========== ========== ======
 
 (a) The flow's repair after global routing ended at -272.5 ps, on a
@@ -101,7 +106,10 @@ met the placement with no failing end and cut the total after global routing
 from -52.4 to -3.9 ns with the same worst path, at 24.0% SLVT, so close to
 the bound that the later repairs could pass it. It came after this run had
 started and is left for the next layout, with a check of the SLVT share
-after routing.
+after routing. Evening out the clock tree before the repair after it
+(``repair_clock_tree``, on top of that) took the worst slack after global
+routing from -87.9 to -52.4 ps, but the repairs then put 25.9% of the cells
+on SLVT; it needs a bound on the SLVT share before it can be taken.
 
 The whole layout
 ================
