@@ -11,3 +11,7 @@ set_signoff_parts -noise_cures 0
 # Setup repair at high effort: more rounds, and placement again on new logic.
 # Not kept in the database, so it is set in each step's session.
 set_effort high
+
+# Setup repair also closes the ends that are within reach where the worst
+# cannot meet.
+set_opt_config -close_reachable 1
