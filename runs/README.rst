@@ -73,6 +73,14 @@ Record                              What it decided
                                     registers, stage sources traced through
                                     repeaters, the allocator's late choice:
                                     placed -31.9 ps, routed -77.5 ps
+:doc:`slice-route-14`               the slice's M8 and M9 mesh, and VSS
+                                    bridges over the sensor
+                                    (``slice-route-15``): the sign-off's drop
+                                    from 5.7% to 0.6%
+:doc:`slice-route-17`               settings kept from the floorplan on,
+                                    repair closing the ends within reach,
+                                    threshold recovery after the route: placed
+                                    +9.3 ps, routed -31.0 ps, SLVT 22.0%
 =================================== ===========================================
 
 ``slice-synth-1`` is the first synthesis of the slice with the tiles and the

@@ -56,4 +56,8 @@ slice-route-9,2026-12-25,f528a5d,bfc_slice,route,-207.5,-95820.8,-3.9,656,0,1977
 slice-route-10,2026-12-25,8932866+,bfc_slice,route,,,,3416,721855,,
 slice-route-11,2026-12-25,8932866+,bfc_slice,route,,,,342,1303,,
 slice-route-12,2026-12-25,8932866+,bfc_slice,route,-366.1,-164182.7,-14.6,214,0,197995,214513
-slice-route-13,2026-12-25,5b435c1+,bfc_slice,route,-77.5,-9111.8,-0.8,129,0,191180,153940
+slice-route-13,2026-12-25,5b435c1+,bfc_slice,route,-77.5,-9111.8,20.6,129,0,191180,153940
+slice-route-14,2026-12-25,4e628e7+,bfc_slice,route,-61.2,-4235.6,9.6,,0,,
+slice-route-15,2026-12-25,4e628e7+,bfc_slice,route,-78.1,-2972.6,22.3,117,0,190590,155836
+slice-route-16,2026-12-25,4e628e7+,bfc_slice,route,-34.7,-1393.6,35.6,,0,,
+slice-route-17,2026-12-25,32f2cdf+,bfc_slice,route,-31.0,-763.4,30.5,64,0,191638,151792

@@ -122,234 +122,408 @@ sources.VDDS = [
     ["M9", 422.748, 221.072],
 ]
 sources.VDD = [
-    ["M9", 26.460, 37.060],
-    ["M9", 134.460, 37.060],
-    ["M9", 123.660, 37.060],
-    ["M9", 231.660, 37.060],
+    ["M9", 28.860, 37.060],
+    ["M9", 22.860, 37.060],
+    ["M9", 130.860, 37.060],
+    ["M9", 124.860, 37.060],
+    ["M9", 118.860, 37.060],
+    ["M9", 232.860, 37.060],
+    ["M9", 226.860, 37.060],
     ["M9", 220.860, 37.060],
     ["M9", 328.860, 37.060],
-    ["M9", 426.060, 37.060],
-    ["M9", 534.060, 37.060],
-    ["M9", 523.260, 37.060],
-    ["M9", 631.260, 37.060],
-    ["M9", 620.460, 37.060],
-    ["M9", 728.460, 37.060],
-    ["M9", 825.660, 37.060],
-    ["M9", 80.460, 87.060],
-    ["M9", 69.660, 87.060],
-    ["M9", 177.660, 87.060],
+    ["M9", 322.860, 37.060],
+    ["M9", 430.860, 37.060],
+    ["M9", 424.860, 37.060],
+    ["M9", 418.860, 37.060],
+    ["M9", 532.860, 37.060],
+    ["M9", 526.860, 37.060],
+    ["M9", 520.860, 37.060],
+    ["M9", 628.860, 37.060],
+    ["M9", 622.860, 37.060],
+    ["M9", 730.860, 37.060],
+    ["M9", 724.860, 37.060],
+    ["M9", 718.860, 37.060],
+    ["M9", 832.860, 37.060],
+    ["M9", 826.860, 37.060],
+    ["M9", 820.860, 37.060],
+    ["M9", 82.860, 87.060],
+    ["M9", 76.860, 87.060],
+    ["M9", 70.860, 87.060],
+    ["M9", 178.860, 87.060],
+    ["M9", 172.860, 87.060],
+    ["M9", 280.860, 87.060],
     ["M9", 274.860, 87.060],
+    ["M9", 268.860, 87.060],
     ["M9", 382.860, 87.060],
-    ["M9", 372.060, 87.060],
-    ["M9", 480.060, 87.060],
-    ["M9", 469.260, 87.060],
-    ["M9", 577.260, 87.060],
-    ["M9", 674.460, 87.060],
-    ["M9", 782.460, 87.060],
-    ["M9", 771.660, 87.060],
-    ["M9", 26.460, 137.060],
-    ["M9", 134.460, 137.060],
-    ["M9", 123.660, 137.060],
-    ["M9", 231.660, 137.060],
+    ["M9", 376.860, 87.060],
+    ["M9", 370.860, 87.060],
+    ["M9", 478.860, 87.060],
+    ["M9", 472.860, 87.060],
+    ["M9", 580.860, 87.060],
+    ["M9", 574.860, 87.060],
+    ["M9", 568.860, 87.060],
+    ["M9", 682.860, 87.060],
+    ["M9", 676.860, 87.060],
+    ["M9", 670.860, 87.060],
+    ["M9", 778.860, 87.060],
+    ["M9", 772.860, 87.060],
+    ["M9", 28.860, 137.060],
+    ["M9", 22.860, 137.060],
+    ["M9", 130.860, 137.060],
+    ["M9", 124.860, 137.060],
+    ["M9", 118.860, 137.060],
+    ["M9", 232.860, 137.060],
+    ["M9", 226.860, 137.060],
     ["M9", 220.860, 137.060],
     ["M9", 328.860, 137.060],
-    ["M9", 426.060, 137.060],
-    ["M9", 534.060, 137.060],
-    ["M9", 523.260, 137.060],
-    ["M9", 631.260, 137.060],
-    ["M9", 620.460, 137.060],
-    ["M9", 728.460, 137.060],
-    ["M9", 825.660, 137.060],
-    ["M9", 80.460, 187.060],
-    ["M9", 69.660, 187.060],
-    ["M9", 177.660, 187.060],
+    ["M9", 322.860, 137.060],
+    ["M9", 430.860, 137.060],
+    ["M9", 424.860, 137.060],
+    ["M9", 418.860, 137.060],
+    ["M9", 532.860, 137.060],
+    ["M9", 526.860, 137.060],
+    ["M9", 520.860, 137.060],
+    ["M9", 628.860, 137.060],
+    ["M9", 622.860, 137.060],
+    ["M9", 730.860, 137.060],
+    ["M9", 724.860, 137.060],
+    ["M9", 718.860, 137.060],
+    ["M9", 832.860, 137.060],
+    ["M9", 826.860, 137.060],
+    ["M9", 820.860, 137.060],
+    ["M9", 82.860, 187.060],
+    ["M9", 76.860, 187.060],
+    ["M9", 70.860, 187.060],
+    ["M9", 178.860, 187.060],
+    ["M9", 172.860, 187.060],
+    ["M9", 280.860, 187.060],
     ["M9", 274.860, 187.060],
+    ["M9", 268.860, 187.060],
     ["M9", 382.860, 187.060],
-    ["M9", 372.060, 187.060],
-    ["M9", 480.060, 187.060],
-    ["M9", 469.260, 187.060],
-    ["M9", 577.260, 187.060],
-    ["M9", 674.460, 187.060],
-    ["M9", 782.460, 187.060],
-    ["M9", 771.660, 187.060],
-    ["M9", 26.460, 237.060],
-    ["M9", 134.460, 237.060],
-    ["M9", 123.660, 237.060],
-    ["M9", 231.660, 237.060],
+    ["M9", 376.860, 187.060],
+    ["M9", 370.860, 187.060],
+    ["M9", 478.860, 187.060],
+    ["M9", 472.860, 187.060],
+    ["M9", 580.860, 187.060],
+    ["M9", 574.860, 187.060],
+    ["M9", 568.860, 187.060],
+    ["M9", 682.860, 187.060],
+    ["M9", 676.860, 187.060],
+    ["M9", 670.860, 187.060],
+    ["M9", 778.860, 187.060],
+    ["M9", 772.860, 187.060],
+    ["M9", 28.860, 237.060],
+    ["M9", 22.860, 237.060],
+    ["M9", 130.860, 237.060],
+    ["M9", 124.860, 237.060],
+    ["M9", 118.860, 237.060],
+    ["M9", 232.860, 237.060],
+    ["M9", 226.860, 237.060],
     ["M9", 220.860, 237.060],
     ["M9", 328.860, 237.060],
-    ["M9", 534.060, 237.060],
-    ["M9", 523.260, 237.060],
-    ["M9", 631.260, 237.060],
-    ["M9", 620.460, 237.060],
-    ["M9", 728.460, 237.060],
-    ["M9", 825.660, 237.060],
-    ["M9", 80.460, 287.060],
-    ["M9", 69.660, 287.060],
-    ["M9", 177.660, 287.060],
+    ["M9", 322.860, 237.060],
+    ["M9", 532.860, 237.060],
+    ["M9", 526.860, 237.060],
+    ["M9", 520.860, 237.060],
+    ["M9", 628.860, 237.060],
+    ["M9", 622.860, 237.060],
+    ["M9", 730.860, 237.060],
+    ["M9", 724.860, 237.060],
+    ["M9", 718.860, 237.060],
+    ["M9", 832.860, 237.060],
+    ["M9", 826.860, 237.060],
+    ["M9", 820.860, 237.060],
+    ["M9", 82.860, 287.060],
+    ["M9", 76.860, 287.060],
+    ["M9", 70.860, 287.060],
+    ["M9", 178.860, 287.060],
+    ["M9", 172.860, 287.060],
+    ["M9", 280.860, 287.060],
     ["M9", 274.860, 287.060],
+    ["M9", 268.860, 287.060],
     ["M9", 382.860, 287.060],
-    ["M9", 372.060, 287.060],
-    ["M9", 480.060, 287.060],
-    ["M9", 469.260, 287.060],
-    ["M9", 577.260, 287.060],
-    ["M9", 674.460, 287.060],
-    ["M9", 782.460, 287.060],
-    ["M9", 771.660, 287.060],
-    ["M9", 26.460, 337.060],
-    ["M9", 134.460, 337.060],
-    ["M9", 123.660, 337.060],
-    ["M9", 231.660, 337.060],
+    ["M9", 376.860, 287.060],
+    ["M9", 370.860, 287.060],
+    ["M9", 478.860, 287.060],
+    ["M9", 472.860, 287.060],
+    ["M9", 580.860, 287.060],
+    ["M9", 574.860, 287.060],
+    ["M9", 568.860, 287.060],
+    ["M9", 682.860, 287.060],
+    ["M9", 676.860, 287.060],
+    ["M9", 670.860, 287.060],
+    ["M9", 778.860, 287.060],
+    ["M9", 772.860, 287.060],
+    ["M9", 28.860, 337.060],
+    ["M9", 22.860, 337.060],
+    ["M9", 130.860, 337.060],
+    ["M9", 124.860, 337.060],
+    ["M9", 118.860, 337.060],
+    ["M9", 232.860, 337.060],
+    ["M9", 226.860, 337.060],
     ["M9", 220.860, 337.060],
     ["M9", 328.860, 337.060],
-    ["M9", 426.060, 337.060],
-    ["M9", 534.060, 337.060],
-    ["M9", 523.260, 337.060],
-    ["M9", 631.260, 337.060],
-    ["M9", 620.460, 337.060],
-    ["M9", 728.460, 337.060],
-    ["M9", 825.660, 337.060],
-    ["M9", 80.460, 387.060],
-    ["M9", 69.660, 387.060],
-    ["M9", 177.660, 387.060],
+    ["M9", 322.860, 337.060],
+    ["M9", 430.860, 337.060],
+    ["M9", 424.860, 337.060],
+    ["M9", 418.860, 337.060],
+    ["M9", 532.860, 337.060],
+    ["M9", 526.860, 337.060],
+    ["M9", 520.860, 337.060],
+    ["M9", 628.860, 337.060],
+    ["M9", 622.860, 337.060],
+    ["M9", 730.860, 337.060],
+    ["M9", 724.860, 337.060],
+    ["M9", 718.860, 337.060],
+    ["M9", 832.860, 337.060],
+    ["M9", 826.860, 337.060],
+    ["M9", 820.860, 337.060],
+    ["M9", 82.860, 387.060],
+    ["M9", 76.860, 387.060],
+    ["M9", 70.860, 387.060],
+    ["M9", 178.860, 387.060],
+    ["M9", 172.860, 387.060],
+    ["M9", 280.860, 387.060],
     ["M9", 274.860, 387.060],
+    ["M9", 268.860, 387.060],
     ["M9", 382.860, 387.060],
-    ["M9", 372.060, 387.060],
-    ["M9", 480.060, 387.060],
-    ["M9", 469.260, 387.060],
-    ["M9", 577.260, 387.060],
-    ["M9", 674.460, 387.060],
-    ["M9", 782.460, 387.060],
-    ["M9", 771.660, 387.060],
-    ["M9", 26.460, 437.060],
-    ["M9", 134.460, 437.060],
-    ["M9", 123.660, 437.060],
-    ["M9", 231.660, 437.060],
+    ["M9", 376.860, 387.060],
+    ["M9", 370.860, 387.060],
+    ["M9", 478.860, 387.060],
+    ["M9", 472.860, 387.060],
+    ["M9", 580.860, 387.060],
+    ["M9", 574.860, 387.060],
+    ["M9", 568.860, 387.060],
+    ["M9", 682.860, 387.060],
+    ["M9", 676.860, 387.060],
+    ["M9", 670.860, 387.060],
+    ["M9", 778.860, 387.060],
+    ["M9", 772.860, 387.060],
+    ["M9", 28.860, 437.060],
+    ["M9", 22.860, 437.060],
+    ["M9", 130.860, 437.060],
+    ["M9", 124.860, 437.060],
+    ["M9", 118.860, 437.060],
+    ["M9", 232.860, 437.060],
+    ["M9", 226.860, 437.060],
     ["M9", 220.860, 437.060],
     ["M9", 328.860, 437.060],
-    ["M9", 426.060, 437.060],
-    ["M9", 534.060, 437.060],
-    ["M9", 523.260, 437.060],
-    ["M9", 631.260, 437.060],
-    ["M9", 620.460, 437.060],
-    ["M9", 728.460, 437.060],
-    ["M9", 825.660, 437.060],
+    ["M9", 322.860, 437.060],
+    ["M9", 430.860, 437.060],
+    ["M9", 424.860, 437.060],
+    ["M9", 418.860, 437.060],
+    ["M9", 532.860, 437.060],
+    ["M9", 526.860, 437.060],
+    ["M9", 520.860, 437.060],
+    ["M9", 628.860, 437.060],
+    ["M9", 622.860, 437.060],
+    ["M9", 730.860, 437.060],
+    ["M9", 724.860, 437.060],
+    ["M9", 718.860, 437.060],
+    ["M9", 832.860, 437.060],
+    ["M9", 826.860, 437.060],
+    ["M9", 820.860, 437.060],
 ]
 sources.VSS = [
-    ["M9", 75.060, 37.060],
-    ["M9", 183.060, 37.060],
-    ["M9", 172.260, 37.060],
-    ["M9", 280.260, 37.060],
-    ["M9", 269.460, 37.060],
-    ["M9", 377.460, 37.060],
-    ["M9", 474.660, 37.060],
-    ["M9", 582.660, 37.060],
+    ["M9", 79.860, 37.060],
+    ["M9", 73.860, 37.060],
+    ["M9", 181.860, 37.060],
+    ["M9", 175.860, 37.060],
+    ["M9", 169.860, 37.060],
+    ["M9", 283.860, 37.060],
+    ["M9", 277.860, 37.060],
+    ["M9", 271.860, 37.060],
+    ["M9", 379.860, 37.060],
+    ["M9", 373.860, 37.060],
+    ["M9", 481.860, 37.060],
+    ["M9", 475.860, 37.060],
+    ["M9", 469.860, 37.060],
+    ["M9", 583.860, 37.060],
+    ["M9", 577.860, 37.060],
     ["M9", 571.860, 37.060],
     ["M9", 679.860, 37.060],
-    ["M9", 669.060, 37.060],
-    ["M9", 777.060, 37.060],
+    ["M9", 673.860, 37.060],
+    ["M9", 781.860, 37.060],
+    ["M9", 775.860, 37.060],
+    ["M9", 769.860, 37.060],
     ["M9", 31.860, 87.060],
-    ["M9", 21.060, 87.060],
-    ["M9", 129.060, 87.060],
-    ["M9", 226.260, 87.060],
-    ["M9", 334.260, 87.060],
-    ["M9", 323.460, 87.060],
-    ["M9", 431.460, 87.060],
-    ["M9", 420.660, 87.060],
-    ["M9", 528.660, 87.060],
+    ["M9", 25.860, 87.060],
+    ["M9", 19.860, 87.060],
+    ["M9", 133.860, 87.060],
+    ["M9", 127.860, 87.060],
+    ["M9", 121.860, 87.060],
+    ["M9", 229.860, 87.060],
+    ["M9", 223.860, 87.060],
+    ["M9", 331.860, 87.060],
+    ["M9", 325.860, 87.060],
+    ["M9", 319.860, 87.060],
+    ["M9", 433.860, 87.060],
+    ["M9", 427.860, 87.060],
+    ["M9", 421.860, 87.060],
+    ["M9", 529.860, 87.060],
+    ["M9", 523.860, 87.060],
+    ["M9", 631.860, 87.060],
     ["M9", 625.860, 87.060],
+    ["M9", 619.860, 87.060],
     ["M9", 733.860, 87.060],
-    ["M9", 723.060, 87.060],
-    ["M9", 831.060, 87.060],
-    ["M9", 820.260, 87.060],
-    ["M9", 75.060, 137.060],
-    ["M9", 183.060, 137.060],
-    ["M9", 172.260, 137.060],
-    ["M9", 280.260, 137.060],
-    ["M9", 269.460, 137.060],
-    ["M9", 377.460, 137.060],
-    ["M9", 474.660, 137.060],
-    ["M9", 582.660, 137.060],
+    ["M9", 727.860, 87.060],
+    ["M9", 721.860, 87.060],
+    ["M9", 829.860, 87.060],
+    ["M9", 823.860, 87.060],
+    ["M9", 79.860, 137.060],
+    ["M9", 73.860, 137.060],
+    ["M9", 181.860, 137.060],
+    ["M9", 175.860, 137.060],
+    ["M9", 169.860, 137.060],
+    ["M9", 283.860, 137.060],
+    ["M9", 277.860, 137.060],
+    ["M9", 271.860, 137.060],
+    ["M9", 379.860, 137.060],
+    ["M9", 373.860, 137.060],
+    ["M9", 481.860, 137.060],
+    ["M9", 475.860, 137.060],
+    ["M9", 469.860, 137.060],
+    ["M9", 583.860, 137.060],
+    ["M9", 577.860, 137.060],
     ["M9", 571.860, 137.060],
     ["M9", 679.860, 137.060],
-    ["M9", 669.060, 137.060],
-    ["M9", 777.060, 137.060],
+    ["M9", 673.860, 137.060],
+    ["M9", 781.860, 137.060],
+    ["M9", 775.860, 137.060],
+    ["M9", 769.860, 137.060],
     ["M9", 31.860, 187.060],
-    ["M9", 21.060, 187.060],
-    ["M9", 129.060, 187.060],
-    ["M9", 226.260, 187.060],
-    ["M9", 334.260, 187.060],
-    ["M9", 323.460, 187.060],
-    ["M9", 431.460, 187.060],
-    ["M9", 420.660, 187.060],
-    ["M9", 528.660, 187.060],
+    ["M9", 25.860, 187.060],
+    ["M9", 19.860, 187.060],
+    ["M9", 133.860, 187.060],
+    ["M9", 127.860, 187.060],
+    ["M9", 121.860, 187.060],
+    ["M9", 229.860, 187.060],
+    ["M9", 223.860, 187.060],
+    ["M9", 331.860, 187.060],
+    ["M9", 325.860, 187.060],
+    ["M9", 319.860, 187.060],
+    ["M9", 433.860, 187.060],
+    ["M9", 427.860, 187.060],
+    ["M9", 421.860, 187.060],
+    ["M9", 529.860, 187.060],
+    ["M9", 523.860, 187.060],
+    ["M9", 631.860, 187.060],
     ["M9", 625.860, 187.060],
+    ["M9", 619.860, 187.060],
     ["M9", 733.860, 187.060],
-    ["M9", 723.060, 187.060],
-    ["M9", 831.060, 187.060],
-    ["M9", 820.260, 187.060],
-    ["M9", 75.060, 237.060],
-    ["M9", 183.060, 237.060],
-    ["M9", 172.260, 237.060],
-    ["M9", 280.260, 237.060],
-    ["M9", 269.460, 237.060],
-    ["M9", 377.460, 237.060],
-    ["M9", 474.660, 237.060],
-    ["M9", 582.660, 237.060],
+    ["M9", 727.860, 187.060],
+    ["M9", 721.860, 187.060],
+    ["M9", 829.860, 187.060],
+    ["M9", 823.860, 187.060],
+    ["M9", 79.860, 237.060],
+    ["M9", 73.860, 237.060],
+    ["M9", 181.860, 237.060],
+    ["M9", 175.860, 237.060],
+    ["M9", 169.860, 237.060],
+    ["M9", 283.860, 237.060],
+    ["M9", 277.860, 237.060],
+    ["M9", 271.860, 237.060],
+    ["M9", 379.860, 237.060],
+    ["M9", 373.860, 237.060],
+    ["M9", 481.860, 237.060],
+    ["M9", 475.860, 237.060],
+    ["M9", 469.860, 237.060],
+    ["M9", 583.860, 237.060],
+    ["M9", 577.860, 237.060],
     ["M9", 571.860, 237.060],
     ["M9", 679.860, 237.060],
-    ["M9", 669.060, 237.060],
-    ["M9", 777.060, 237.060],
+    ["M9", 673.860, 237.060],
+    ["M9", 781.860, 237.060],
+    ["M9", 775.860, 237.060],
+    ["M9", 769.860, 237.060],
     ["M9", 31.860, 287.060],
-    ["M9", 21.060, 287.060],
-    ["M9", 129.060, 287.060],
-    ["M9", 226.260, 287.060],
-    ["M9", 334.260, 287.060],
-    ["M9", 323.460, 287.060],
-    ["M9", 431.460, 287.060],
-    ["M9", 420.660, 287.060],
-    ["M9", 528.660, 287.060],
+    ["M9", 25.860, 287.060],
+    ["M9", 19.860, 287.060],
+    ["M9", 133.860, 287.060],
+    ["M9", 127.860, 287.060],
+    ["M9", 121.860, 287.060],
+    ["M9", 229.860, 287.060],
+    ["M9", 223.860, 287.060],
+    ["M9", 331.860, 287.060],
+    ["M9", 325.860, 287.060],
+    ["M9", 319.860, 287.060],
+    ["M9", 433.860, 287.060],
+    ["M9", 427.860, 287.060],
+    ["M9", 421.860, 287.060],
+    ["M9", 529.860, 287.060],
+    ["M9", 523.860, 287.060],
+    ["M9", 631.860, 287.060],
     ["M9", 625.860, 287.060],
+    ["M9", 619.860, 287.060],
     ["M9", 733.860, 287.060],
-    ["M9", 723.060, 287.060],
-    ["M9", 831.060, 287.060],
-    ["M9", 820.260, 287.060],
-    ["M9", 75.060, 337.060],
-    ["M9", 183.060, 337.060],
-    ["M9", 172.260, 337.060],
-    ["M9", 280.260, 337.060],
-    ["M9", 269.460, 337.060],
-    ["M9", 377.460, 337.060],
-    ["M9", 474.660, 337.060],
-    ["M9", 582.660, 337.060],
+    ["M9", 727.860, 287.060],
+    ["M9", 721.860, 287.060],
+    ["M9", 829.860, 287.060],
+    ["M9", 823.860, 287.060],
+    ["M9", 79.860, 337.060],
+    ["M9", 73.860, 337.060],
+    ["M9", 181.860, 337.060],
+    ["M9", 175.860, 337.060],
+    ["M9", 169.860, 337.060],
+    ["M9", 283.860, 337.060],
+    ["M9", 277.860, 337.060],
+    ["M9", 271.860, 337.060],
+    ["M9", 379.860, 337.060],
+    ["M9", 373.860, 337.060],
+    ["M9", 481.860, 337.060],
+    ["M9", 475.860, 337.060],
+    ["M9", 469.860, 337.060],
+    ["M9", 583.860, 337.060],
+    ["M9", 577.860, 337.060],
     ["M9", 571.860, 337.060],
     ["M9", 679.860, 337.060],
-    ["M9", 669.060, 337.060],
-    ["M9", 777.060, 337.060],
+    ["M9", 673.860, 337.060],
+    ["M9", 781.860, 337.060],
+    ["M9", 775.860, 337.060],
+    ["M9", 769.860, 337.060],
     ["M9", 31.860, 387.060],
-    ["M9", 21.060, 387.060],
-    ["M9", 129.060, 387.060],
-    ["M9", 226.260, 387.060],
-    ["M9", 334.260, 387.060],
-    ["M9", 323.460, 387.060],
-    ["M9", 431.460, 387.060],
-    ["M9", 420.660, 387.060],
-    ["M9", 528.660, 387.060],
+    ["M9", 25.860, 387.060],
+    ["M9", 19.860, 387.060],
+    ["M9", 133.860, 387.060],
+    ["M9", 127.860, 387.060],
+    ["M9", 121.860, 387.060],
+    ["M9", 229.860, 387.060],
+    ["M9", 223.860, 387.060],
+    ["M9", 331.860, 387.060],
+    ["M9", 325.860, 387.060],
+    ["M9", 319.860, 387.060],
+    ["M9", 433.860, 387.060],
+    ["M9", 427.860, 387.060],
+    ["M9", 421.860, 387.060],
+    ["M9", 529.860, 387.060],
+    ["M9", 523.860, 387.060],
+    ["M9", 631.860, 387.060],
     ["M9", 625.860, 387.060],
+    ["M9", 619.860, 387.060],
     ["M9", 733.860, 387.060],
-    ["M9", 723.060, 387.060],
-    ["M9", 831.060, 387.060],
-    ["M9", 820.260, 387.060],
-    ["M9", 75.060, 437.060],
-    ["M9", 183.060, 437.060],
-    ["M9", 172.260, 437.060],
-    ["M9", 280.260, 437.060],
-    ["M9", 269.460, 437.060],
-    ["M9", 377.460, 437.060],
-    ["M9", 474.660, 437.060],
-    ["M9", 582.660, 437.060],
+    ["M9", 727.860, 387.060],
+    ["M9", 721.860, 387.060],
+    ["M9", 829.860, 387.060],
+    ["M9", 823.860, 387.060],
+    ["M9", 79.860, 437.060],
+    ["M9", 73.860, 437.060],
+    ["M9", 181.860, 437.060],
+    ["M9", 175.860, 437.060],
+    ["M9", 169.860, 437.060],
+    ["M9", 283.860, 437.060],
+    ["M9", 277.860, 437.060],
+    ["M9", 271.860, 437.060],
+    ["M9", 379.860, 437.060],
+    ["M9", 373.860, 437.060],
+    ["M9", 481.860, 437.060],
+    ["M9", 475.860, 437.060],
+    ["M9", 469.860, 437.060],
+    ["M9", 583.860, 437.060],
+    ["M9", 577.860, 437.060],
     ["M9", 571.860, 437.060],
     ["M9", 679.860, 437.060],
-    ["M9", 669.060, 437.060],
-    ["M9", 777.060, 437.060],
+    ["M9", 673.860, 437.060],
+    ["M9", 781.860, 437.060],
+    ["M9", 775.860, 437.060],
+    ["M9", 769.860, 437.060],
 ]

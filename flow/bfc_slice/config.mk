@@ -51,8 +51,11 @@ export PDN_M7_WIDTH = 0.544
 export PDN_M7_SPACING = 0.544
 export PDN_M7_PITCH = 10.8
 export PDN_M7_OFFSET = 2.7
-export PDN_TOP_WIDTH = 1.6
-export PDN_TOP_PITCH = 10.8
+# M8 and M9 carry only the supply: straps of 2.0 um, the widest that the
+# kit's deck allows, with 1.0 um between them (runs/slice-route-14). At 1.6 um
+# every 10.8 um the sign-off read 5.7% of drop at the tiles.
+export PDN_TOP_WIDTH = 2.0
+export PDN_TOP_PITCH = 6.0
 export PDN_TOP_OFFSET = 2.7
 
 # scan

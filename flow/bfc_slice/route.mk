@@ -24,6 +24,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # the database is written before the flow's check for open nets.
 export PRE_DETAIL_ROUTE_TCL = $(PNR_ROUTE_DEADLINE)
 export POST_DETAIL_ROUTE_TCL = $(SLICE_DIR)/drt_post.tcl
+# Threshold recovery after the route: SLVT kept to 22% of the cells, below the
+# specification's 25%, by giving LVT to cells with 30 ps of slack or more.
+export VT_RECOVER_SHARE = 22
+export VT_RECOVER_SLACK = 30
 export ROUTE_MINUTES = 35
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

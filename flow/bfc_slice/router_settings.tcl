@@ -1,7 +1,11 @@
-# The router's settings for the slice, kept with the tools (PNR_SLICE_SETTINGS
-# names the file). Some of them hold only for the session, so each step that
-# repairs sources this file.
-if { ![info exists ::env(PNR_SLICE_SETTINGS)] } {
-  error "router_settings: PNR_SLICE_SETTINGS is not set"
+# The router's settings for the slice, kept with the tools: the common ones
+# (PNR_SETTINGS) and the slice's own (PNR_SLICE_SETTINGS). Some of them hold
+# only for the session, so each step that repairs sources this file; the
+# floorplan sources it too, so that those kept in the database hold from the
+# first placement on.
+foreach name {PNR_SETTINGS PNR_SLICE_SETTINGS} {
+  if { ![info exists ::env($name)] } {
+    error "router_settings: $name is not set"
+  }
+  source $::env($name)
 }
-source $::env(PNR_SLICE_SETTINGS)

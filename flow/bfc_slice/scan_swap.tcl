@@ -8,3 +8,8 @@ puts "Scan: [llength $swapped] flops swapped, $gates clock gates on scan_en"
 # The swap makes new instances, so the exceptions that name the crossing
 # registers lost their objects. Reading the constraints again restores them.
 read_sdc $::env(SLICE_SDC)
+
+# The router's settings, kept in the database from here on: the port
+# buffers that the first placement inserts stay (sign-off's electrical check
+# found key_valid[4] unbuffered in slice-route-13).
+source [file join [file dirname [file normalize [info script]]] router_settings.tcl]

@@ -140,7 +140,8 @@ SLICE_ROUTE_SCRIPTS = flow/bfc_slice/route.mk flow/bfc_slice/grt_pre.tcl
 # open nets would otherwise throw away, and the steps after it go on from
 # there; the open nets and the router's markers then fail in the sign-off.
 route-slice: $(SLICE_RESULTS)/5_route.odb
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_SCRIPTS) flow/bfc_slice/drt_post.tcl
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_SCRIPTS) flow/bfc_slice/drt_post.tcl \
+  flow/bfc_slice/vt_recover.tcl
 	rm -f $(SLICE_RESULTS)/5_2_route.odb
 	$(SLICE_RUN) do-5_1_grt
 	$(SLICE_RUN) do-5_2_route || test -f $(SLICE_RESULTS)/5_2_route.odb
