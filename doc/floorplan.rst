@@ -449,8 +449,8 @@ M1, M2  rails      0.018             0.54     spine rows
 M5      vertical   0.12    0.072     5.4      spine and channels
 M6      horizontal 0.288   0.096     10.8     spine and channels
 M7      vertical   0.544   0.544     10.8     everywhere, over the tiles' M6 pins
-M8      horizontal 1.6     3.8       10.8     mesh to the bumps
-M9      vertical   1.6     3.8       10.8     mesh, bumps
+M8      horizontal 2.0     1.0       6.0      mesh to the bumps
+M9      vertical   2.0     1.0       6.0      mesh, bumps
 ======= ========== ======= ========= ======== ====================================
 
 Vias join every pair of neighbouring grid layers, the M7 straps to the M6
@@ -463,9 +463,19 @@ over its four M5 pins (VSS at 7.98 and 24.012 from its west edge, VDDS at
 15.996 and 31.98), and vias between them stand only over the sensor. VDDS goes
 on up through two M8 straps and two M9 straps over the sensor to its own
 bump. This grid has a 4 um halo, so the core grid is cut out over the whole
-keep-out on M5 to M9, and the rails stop with the rows. The sensor's VSS
-straps meet the core grid's VSS only north of the keep-out, where the grid
-generator lengthens one of them on M7.
+keep-out on M5 to M9, and the rails stop with the rows. The grid generator
+lengthens one of the sensor's VSS straps on M7 to the core grid north of the
+keep-out; that alone left 32.8 mV of drop on VSS at the sensor. So
+``flow/bfc_slice/keepout.tcl`` joins again, on M8 across the keep-out, each
+core VSS strap that the cut interrupts over the sensor's VSS straps, with a
+via onto each of them, where the bridge keeps a micron from every other M8
+shape (four bridges and seven vias in ``slice-route-15``).
+
+M8 and M9 carry only the supply, and the sign-off reads them at 0.401 ohm a
+square. Straps of 1.6 um every 10.8 um for each pair read 5.7% of drop at the
+tiles; straps of 2.0 um, the widest that the kit's deck allows, with the
+micron that it asks between wide straps, read 0.55% on VDD and 0.60% on VSS
+with the bridges (``runs/slice-route-14``).
 
 Bumps stand on a square grid of 50, half a pitch in from the die edges, with
 VDD and VSS alternating like a chess board (68 VDD, 67 VSS). The VDDS bump
