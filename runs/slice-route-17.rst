@@ -55,3 +55,18 @@ routed hold, slow / fast            +35.6 / -0.8 ps    +30.5 / +2.2 ps
 
 The recovery ran in 6 s on a trial of the same database read with its SPEF
 and gave the same count; in the flow it reads its own extraction.
+
+The sign-off's checks alone on this layout (``signoff/reports/bfc_slice.txt``):
+
+* slack (``slice-se-17``): setup -18.8 ps at the slow corner on 19 of 44,851
+  endpoints (total -0.12 ns), the broadcast copies into the bank
+  multiplexers; hold -5.0 ps at the fast corner on 3 endpoints from the
+  ``key_valid`` inputs, and -8.9 ps in shift; output hold in shift -230 ps on
+  36 outputs (``ahb_hrdata`` and ``scan_out[17]``), as in earlier runs.
+* electrical (``slice-se-17``): the port buffers pass, ``key_valid[4]``
+  included; slew misses at the two inputs of one OA332x1 fed over a long net
+  (up to 0.336 ns against 0.32 ns at the slow corner).
+* ir (``slice-ir-17``): 0.57% on VDD, 0.51% on VSS and 0.90% on VDDS,
+  against 2%.
+
+No whole sign-off has run on it.
