@@ -75,12 +75,12 @@ First review
      - Broadcast registers near the middle of the slice, hops of at most about
        530 um.
      - placed timing of the slice at the slow corner: since
-       ``slice-route-13`` the broadcast stage meets it (the slice places at
-       -31.9 ps, all 16 failing ends in the allocator and the configuration
-       bus), and the spine's cuts use at most 92% of their tracks after global
-       placement (channel 2-3); routed, the broadcast copies' hops into the
-       bank multiplexers still miss by up to 77.5 ps
-       (``runs/slice-route-13``)
+       ``slice-route-13`` the broadcast stage meets it, and ``slice-route-17``
+       places with no failing end (+9.3 ps); the spine's cuts use at most 92%
+       of their tracks after global placement (channel 2-3, ``slice-route-13``);
+       routed, the broadcast copies' hops into the bank multiplexers still
+       miss by up to 18.8 ps in the sign-off's slack check
+       (``runs/slice-route-17``)
    * - DR-8
      - medium
      - A 48 um keep-out within 20 um of the die centre always covers the
