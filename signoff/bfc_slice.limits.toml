@@ -64,3 +64,9 @@ max = 24
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline: four tiles at 63% utilization and three plain channels of at most 12 um set the
+# width (855.5 um); a rectangle twice as wide as tall then gives 855.5 x 427.8 um.
+[[goal]]
+figure = "die_area_um2"
+max = 366000

@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.060]
+
+# Outline: the tile's cells and six SRAMs at 63% utilization, with the die's margins.
+[[goal]]
+figure = "die_area_um2"
+max = 21400
