@@ -4,7 +4,7 @@ Constraints
 
 Both levels are timed in two modes. In ``func`` the core clock runs at 672 ps
 and the fabric clock at 2.0 ns, and the scan controls are held at 0. In
-``shift`` the tester drives one 10 ns clock into both clock pins and holds the
+``shift`` the tester drives one 10 ns clock into the clock pins and holds the
 scan controls at 1. The SDC files are in ps and fF, as the kit's Liberty files
 are, while ``design.json`` and the sign-off configurations give times in ns.
 Each SDC starts with ``set_units -time ps -capacitance fF``, which warns if a
@@ -47,7 +47,11 @@ Clock          Mode   Period     Uncertainty setup/hold  Source ports
 ============== ====== ========== ======================= ====================
 ``clk_core``   func   672 ps     20 ps / 8 ps            ``clk_core``
 ``clk_fabric`` func   2,000 ps   60 ps / 8 ps            ``clk_fabric``
-``clk_test``   shift  10,000 ps  60 ps / 8 ps            ``clk_core``, ``clk_fabric``
+``clk_test``   shift  10,000 ps  60 ps / 8 ps            ``clk_core`` (tile)
+``clk_test_    shift  10,000 ps  60 ps / 8 ps            ``clk_core`` (slice)
+core``
+``clk_test_    shift  10,000 ps  60 ps / 8 ps            ``clk_fabric`` (slice)
+fabric``
 ============== ====== ========== ======================= ====================
 
 The two functional clocks are asynchronous. We declare no clock groups,
@@ -55,8 +59,27 @@ because a group would remove the bound that every crossing must keep. Instead
 each crossing path has its own ``set_max_delay -ignore_clock_latency`` and no
 hold check (see `Exceptions`_). A path between the clocks that no exception
 names is then timed as if the clocks were related, and shows up as a failure
-instead of going unseen. In ``shift`` one clock stands on both ports, since
-the tester drives them from the same source.
+instead of going unseen.
+
+In ``shift`` the tester drives both clock pins of the slice from one source,
+and the chip's clock distribution brings each pin's clock to its own registers
+at the tester's edge, as it does in function (:doc:`integration`). The slice's
+core registers sit about 600 ps into its tree and the fabric's about 250 ps
+(slow corner, ``slice-route-17``). With one test clock on both pins, as
+the slice had up to ``slice-route-17``, every port budget counted from the
+mean arrival over all registers, which the core's 19,000 registers set: the
+fabric's outputs (``ahb_hrdata``, ``scan_out[17]``), launched about 350 ps
+earlier, then missed output hold by 230 ps at the fast corner
+(``slice-se-17``), against a tester that strobes the fabric's ports at the
+fabric's own edge. Each clock pin therefore carries its own test clock,
+``clk_test_core`` and ``clk_test_fabric``, with the same period and edges, and
+each port counts from the mean arrival at the registers of its own clock, as
+in ``func``. The budgets stay at 30% of the test period with a minimum of 0.
+The scan chains keep to one clock each (chains 16 and 17 hold the fabric's
+registers), and the paths between the two clocks are the crossings, whose
+hold checks are cut in shift as listed under `Exceptions`_. On the routed
+``slice-route-17`` with the flow's fast-corner extraction, the fabric's
+outputs then hold by 61 ps or more.
 
 We set no maximum transition. The Liberty limit (320 ps) and the sign-off
 limit on clock-pin slew (60 ps at the typical corner) apply as they are, and
@@ -90,7 +113,10 @@ Ports                                    Clock          Input max  Output max
 ``ahb_h*`` inputs                        ``clk_fabric`` 1,000 ps
 ``ahb_hreadyout``, ``ahb_hresp``,        ``clk_fabric``            900 ps
 ``ahb_hrdata``, ``temp_alarm``
-every data and scan port (shift)         ``clk_test``   3,000 ps   3,000 ps
+every data and scan port (shift)         ``clk_test_    3,000 ps   3,000 ps
+but the fabric's                         core``
+``ahb_h*``, ``temp_alarm``, ``scan_in``  ``clk_test_    3,000 ps   3,000 ps
+and ``scan_out`` 16 and 17 (shift)       fabric``
 ======================================== ============== ========== ===========
 
 In ``shift`` every port gets 30% of the test clock, as the scan ports do in
