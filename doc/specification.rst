@@ -35,6 +35,20 @@ accept 5 to 8. Lanes, tiles and banks are equal in number. Because the tile is
 hardened once and placed ``LANES`` times, the tile reads ``LANES`` from the same
 package and is never instantiated with a parameter override.
 
+The plan's size is the design's measured size. Synthesis at ``LANES`` = 8
+gives 22,673 cells in a tile, besides its six SRAMs, and 48,002 at the top,
+the tiles and the sensor not counted: 8 x 22,673 + 48,002 = 229,386 cells in
+all (``build/*/synth/reports/cells.txt``, synthesis of commit 7a20a0d). The
+requirements estimated 30,000 cells a tile and 38,000 at the top, about
+280,000 in all. The tile came out smaller than estimated and the top larger,
+mostly in the request crossbar's eight 330-bit broadcast registers, which are
+held twice (``doc/floorplan.rst``). ``LANES`` cannot go higher to make up the
+difference: 8 is the top of the range that the architects accept (5 to 8),
+and more lanes would be more slices on the chip, not a larger slice. Each
+level fits the sign-off's reach on this kit (about 110,000 synthesized cells
+a level), and its size check holds each level to 1.5 times the cells that
+``signoff/*.limits.toml`` plans.
+
 Clocks, resets and modes
 ========================
 
