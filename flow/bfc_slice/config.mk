@@ -24,9 +24,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/bfc_tile_ss.lib $(SENSOR_VIEWS)/thermal_sensor_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/bfc_tile_ff.lib $(SENSOR_VIEWS)/thermal_sensor_ff.lib
 
-# floorplan, derived in doc/floorplan.rst
-export DIE_AREA = 0 0 853.524 474.12
-export CORE_AREA = 2.16 2.16 851.364 471.96
+# floorplan, derived in doc/floorplan.rst: twice as wide as tall, with a
+# spine of 216 um between the two rows of tiles (runs/slice-route-18)
+export DIE_AREA = 0 0 853.524 428.76
+export CORE_AREA = 2.16 2.16 851.364 426.6
 export TILE_CHANNEL = 11.34
 export SENSOR_SOUTH = 16
 export SENSOR_HALO = 4

@@ -28,6 +28,10 @@ export POST_DETAIL_ROUTE_TCL = $(SLICE_DIR)/drt_post.tcl
 # specification's 25%, by giving LVT to cells with 30 ps of slack or more.
 export VT_RECOVER_SHARE = 22
 export VT_RECOVER_SLACK = 30
+# Cells whose loads see 240 ps of slew or more keep SLVT, and a swap that
+# takes a load over 300 ps is undone (the Liberty limit is 320 ps).
+export VT_RECOVER_MAX_SLEW = 240
+export VT_RECOVER_SLEW_LIMIT = 300
 export ROUTE_MINUTES = 35
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
