@@ -115,415 +115,370 @@ reason = "the flow swaps in scan flops and stitches the chains during layout"
 # Bumps on a 50 um grid with VDD and VSS alternating, and the VDDS bump over the sensor in place of the grid's
 # bump there. Each point is the middle of an M9 strap of the bump's net under its 16 um pad, as written by
 # flow/bfc_slice/bumps.tcl from the placed slice (doc/floorplan.rst, "Power grid of the slice"). The lists below are
-# that script's build/bfc_slice/bumps.toml of slice-route-9, copied in; make check-bumps fails when they differ.
+# that script's build/bfc_slice/bumps.toml of slice-route-18, copied in; make check-bumps fails when they differ.
 [power]
 volts.VDDS = 0.7
 sources.VDDS = [
-    ["M9", 422.748, 221.072],
+    ["M9", 422.748, 198.368],
 ]
 sources.VDD = [
-    ["M9", 28.860, 37.060],
-    ["M9", 22.860, 37.060],
-    ["M9", 130.860, 37.060],
-    ["M9", 124.860, 37.060],
-    ["M9", 118.860, 37.060],
-    ["M9", 232.860, 37.060],
-    ["M9", 226.860, 37.060],
-    ["M9", 220.860, 37.060],
-    ["M9", 328.860, 37.060],
-    ["M9", 322.860, 37.060],
-    ["M9", 430.860, 37.060],
-    ["M9", 424.860, 37.060],
-    ["M9", 418.860, 37.060],
-    ["M9", 532.860, 37.060],
-    ["M9", 526.860, 37.060],
-    ["M9", 520.860, 37.060],
-    ["M9", 628.860, 37.060],
-    ["M9", 622.860, 37.060],
-    ["M9", 730.860, 37.060],
-    ["M9", 724.860, 37.060],
-    ["M9", 718.860, 37.060],
-    ["M9", 832.860, 37.060],
-    ["M9", 826.860, 37.060],
-    ["M9", 820.860, 37.060],
-    ["M9", 82.860, 87.060],
-    ["M9", 76.860, 87.060],
-    ["M9", 70.860, 87.060],
-    ["M9", 178.860, 87.060],
-    ["M9", 172.860, 87.060],
-    ["M9", 280.860, 87.060],
-    ["M9", 274.860, 87.060],
-    ["M9", 268.860, 87.060],
-    ["M9", 382.860, 87.060],
-    ["M9", 376.860, 87.060],
-    ["M9", 370.860, 87.060],
-    ["M9", 478.860, 87.060],
-    ["M9", 472.860, 87.060],
-    ["M9", 580.860, 87.060],
-    ["M9", 574.860, 87.060],
-    ["M9", 568.860, 87.060],
-    ["M9", 682.860, 87.060],
-    ["M9", 676.860, 87.060],
-    ["M9", 670.860, 87.060],
-    ["M9", 778.860, 87.060],
-    ["M9", 772.860, 87.060],
-    ["M9", 28.860, 137.060],
-    ["M9", 22.860, 137.060],
-    ["M9", 130.860, 137.060],
-    ["M9", 124.860, 137.060],
-    ["M9", 118.860, 137.060],
-    ["M9", 232.860, 137.060],
-    ["M9", 226.860, 137.060],
-    ["M9", 220.860, 137.060],
-    ["M9", 328.860, 137.060],
-    ["M9", 322.860, 137.060],
-    ["M9", 430.860, 137.060],
-    ["M9", 424.860, 137.060],
-    ["M9", 418.860, 137.060],
-    ["M9", 532.860, 137.060],
-    ["M9", 526.860, 137.060],
-    ["M9", 520.860, 137.060],
-    ["M9", 628.860, 137.060],
-    ["M9", 622.860, 137.060],
-    ["M9", 730.860, 137.060],
-    ["M9", 724.860, 137.060],
-    ["M9", 718.860, 137.060],
-    ["M9", 832.860, 137.060],
-    ["M9", 826.860, 137.060],
-    ["M9", 820.860, 137.060],
-    ["M9", 82.860, 187.060],
-    ["M9", 76.860, 187.060],
-    ["M9", 70.860, 187.060],
-    ["M9", 178.860, 187.060],
-    ["M9", 172.860, 187.060],
-    ["M9", 280.860, 187.060],
-    ["M9", 274.860, 187.060],
-    ["M9", 268.860, 187.060],
-    ["M9", 382.860, 187.060],
-    ["M9", 376.860, 187.060],
-    ["M9", 370.860, 187.060],
-    ["M9", 478.860, 187.060],
-    ["M9", 472.860, 187.060],
-    ["M9", 580.860, 187.060],
-    ["M9", 574.860, 187.060],
-    ["M9", 568.860, 187.060],
-    ["M9", 682.860, 187.060],
-    ["M9", 676.860, 187.060],
-    ["M9", 670.860, 187.060],
-    ["M9", 778.860, 187.060],
-    ["M9", 772.860, 187.060],
-    ["M9", 28.860, 237.060],
-    ["M9", 22.860, 237.060],
-    ["M9", 130.860, 237.060],
-    ["M9", 124.860, 237.060],
-    ["M9", 118.860, 237.060],
-    ["M9", 232.860, 237.060],
-    ["M9", 226.860, 237.060],
-    ["M9", 220.860, 237.060],
-    ["M9", 328.860, 237.060],
-    ["M9", 322.860, 237.060],
-    ["M9", 532.860, 237.060],
-    ["M9", 526.860, 237.060],
-    ["M9", 520.860, 237.060],
-    ["M9", 628.860, 237.060],
-    ["M9", 622.860, 237.060],
-    ["M9", 730.860, 237.060],
-    ["M9", 724.860, 237.060],
-    ["M9", 718.860, 237.060],
-    ["M9", 832.860, 237.060],
-    ["M9", 826.860, 237.060],
-    ["M9", 820.860, 237.060],
-    ["M9", 82.860, 287.060],
-    ["M9", 76.860, 287.060],
-    ["M9", 70.860, 287.060],
-    ["M9", 178.860, 287.060],
-    ["M9", 172.860, 287.060],
-    ["M9", 280.860, 287.060],
-    ["M9", 274.860, 287.060],
-    ["M9", 268.860, 287.060],
-    ["M9", 382.860, 287.060],
-    ["M9", 376.860, 287.060],
-    ["M9", 370.860, 287.060],
-    ["M9", 478.860, 287.060],
-    ["M9", 472.860, 287.060],
-    ["M9", 580.860, 287.060],
-    ["M9", 574.860, 287.060],
-    ["M9", 568.860, 287.060],
-    ["M9", 682.860, 287.060],
-    ["M9", 676.860, 287.060],
-    ["M9", 670.860, 287.060],
-    ["M9", 778.860, 287.060],
-    ["M9", 772.860, 287.060],
-    ["M9", 28.860, 337.060],
-    ["M9", 22.860, 337.060],
-    ["M9", 130.860, 337.060],
-    ["M9", 124.860, 337.060],
-    ["M9", 118.860, 337.060],
-    ["M9", 232.860, 337.060],
-    ["M9", 226.860, 337.060],
-    ["M9", 220.860, 337.060],
-    ["M9", 328.860, 337.060],
-    ["M9", 322.860, 337.060],
-    ["M9", 430.860, 337.060],
-    ["M9", 424.860, 337.060],
-    ["M9", 418.860, 337.060],
-    ["M9", 532.860, 337.060],
-    ["M9", 526.860, 337.060],
-    ["M9", 520.860, 337.060],
-    ["M9", 628.860, 337.060],
-    ["M9", 622.860, 337.060],
-    ["M9", 730.860, 337.060],
-    ["M9", 724.860, 337.060],
-    ["M9", 718.860, 337.060],
-    ["M9", 832.860, 337.060],
-    ["M9", 826.860, 337.060],
-    ["M9", 820.860, 337.060],
-    ["M9", 82.860, 387.060],
-    ["M9", 76.860, 387.060],
-    ["M9", 70.860, 387.060],
-    ["M9", 178.860, 387.060],
-    ["M9", 172.860, 387.060],
-    ["M9", 280.860, 387.060],
-    ["M9", 274.860, 387.060],
-    ["M9", 268.860, 387.060],
-    ["M9", 382.860, 387.060],
-    ["M9", 376.860, 387.060],
-    ["M9", 370.860, 387.060],
-    ["M9", 478.860, 387.060],
-    ["M9", 472.860, 387.060],
-    ["M9", 580.860, 387.060],
-    ["M9", 574.860, 387.060],
-    ["M9", 568.860, 387.060],
-    ["M9", 682.860, 387.060],
-    ["M9", 676.860, 387.060],
-    ["M9", 670.860, 387.060],
-    ["M9", 778.860, 387.060],
-    ["M9", 772.860, 387.060],
-    ["M9", 28.860, 437.060],
-    ["M9", 22.860, 437.060],
-    ["M9", 130.860, 437.060],
-    ["M9", 124.860, 437.060],
-    ["M9", 118.860, 437.060],
-    ["M9", 232.860, 437.060],
-    ["M9", 226.860, 437.060],
-    ["M9", 220.860, 437.060],
-    ["M9", 328.860, 437.060],
-    ["M9", 322.860, 437.060],
-    ["M9", 430.860, 437.060],
-    ["M9", 424.860, 437.060],
-    ["M9", 418.860, 437.060],
-    ["M9", 532.860, 437.060],
-    ["M9", 526.860, 437.060],
-    ["M9", 520.860, 437.060],
-    ["M9", 628.860, 437.060],
-    ["M9", 622.860, 437.060],
-    ["M9", 730.860, 437.060],
-    ["M9", 724.860, 437.060],
-    ["M9", 718.860, 437.060],
-    ["M9", 832.860, 437.060],
-    ["M9", 826.860, 437.060],
-    ["M9", 820.860, 437.060],
+    ["M9", 28.860, 39.380],
+    ["M9", 22.860, 39.380],
+    ["M9", 130.860, 39.380],
+    ["M9", 124.860, 39.380],
+    ["M9", 118.860, 39.380],
+    ["M9", 232.860, 39.380],
+    ["M9", 226.860, 39.380],
+    ["M9", 220.860, 39.380],
+    ["M9", 328.860, 39.380],
+    ["M9", 322.860, 39.380],
+    ["M9", 430.860, 39.380],
+    ["M9", 424.860, 39.380],
+    ["M9", 418.860, 39.380],
+    ["M9", 532.860, 39.380],
+    ["M9", 526.860, 39.380],
+    ["M9", 520.860, 39.380],
+    ["M9", 628.860, 39.380],
+    ["M9", 622.860, 39.380],
+    ["M9", 730.860, 39.380],
+    ["M9", 724.860, 39.380],
+    ["M9", 718.860, 39.380],
+    ["M9", 832.860, 39.380],
+    ["M9", 826.860, 39.380],
+    ["M9", 820.860, 39.380],
+    ["M9", 82.860, 89.380],
+    ["M9", 76.860, 89.380],
+    ["M9", 70.860, 89.380],
+    ["M9", 178.860, 89.380],
+    ["M9", 172.860, 89.380],
+    ["M9", 280.860, 89.380],
+    ["M9", 274.860, 89.380],
+    ["M9", 268.860, 89.380],
+    ["M9", 382.860, 89.380],
+    ["M9", 376.860, 89.380],
+    ["M9", 370.860, 89.380],
+    ["M9", 478.860, 89.380],
+    ["M9", 472.860, 89.380],
+    ["M9", 580.860, 89.380],
+    ["M9", 574.860, 89.380],
+    ["M9", 568.860, 89.380],
+    ["M9", 682.860, 89.380],
+    ["M9", 676.860, 89.380],
+    ["M9", 670.860, 89.380],
+    ["M9", 778.860, 89.380],
+    ["M9", 772.860, 89.380],
+    ["M9", 28.860, 139.380],
+    ["M9", 22.860, 139.380],
+    ["M9", 130.860, 139.380],
+    ["M9", 124.860, 139.380],
+    ["M9", 118.860, 139.380],
+    ["M9", 232.860, 139.380],
+    ["M9", 226.860, 139.380],
+    ["M9", 220.860, 139.380],
+    ["M9", 328.860, 139.380],
+    ["M9", 322.860, 139.380],
+    ["M9", 430.860, 139.380],
+    ["M9", 424.860, 139.380],
+    ["M9", 418.860, 139.380],
+    ["M9", 532.860, 139.380],
+    ["M9", 526.860, 139.380],
+    ["M9", 520.860, 139.380],
+    ["M9", 628.860, 139.380],
+    ["M9", 622.860, 139.380],
+    ["M9", 730.860, 139.380],
+    ["M9", 724.860, 139.380],
+    ["M9", 718.860, 139.380],
+    ["M9", 832.860, 139.380],
+    ["M9", 826.860, 139.380],
+    ["M9", 820.860, 139.380],
+    ["M9", 82.860, 189.380],
+    ["M9", 76.860, 189.380],
+    ["M9", 70.860, 189.380],
+    ["M9", 178.860, 189.380],
+    ["M9", 172.860, 189.380],
+    ["M9", 280.860, 189.380],
+    ["M9", 274.860, 189.380],
+    ["M9", 268.860, 189.380],
+    ["M9", 382.860, 189.380],
+    ["M9", 376.860, 189.380],
+    ["M9", 370.860, 189.380],
+    ["M9", 478.860, 189.380],
+    ["M9", 472.860, 189.380],
+    ["M9", 580.860, 189.380],
+    ["M9", 574.860, 189.380],
+    ["M9", 568.860, 189.380],
+    ["M9", 682.860, 189.380],
+    ["M9", 676.860, 189.380],
+    ["M9", 670.860, 189.380],
+    ["M9", 778.860, 189.380],
+    ["M9", 772.860, 189.380],
+    ["M9", 28.860, 239.380],
+    ["M9", 22.860, 239.380],
+    ["M9", 130.860, 239.380],
+    ["M9", 124.860, 239.380],
+    ["M9", 118.860, 239.380],
+    ["M9", 232.860, 239.380],
+    ["M9", 226.860, 239.380],
+    ["M9", 220.860, 239.380],
+    ["M9", 328.860, 239.380],
+    ["M9", 322.860, 239.380],
+    ["M9", 430.860, 239.380],
+    ["M9", 424.860, 239.380],
+    ["M9", 418.860, 239.380],
+    ["M9", 532.860, 239.380],
+    ["M9", 526.860, 239.380],
+    ["M9", 520.860, 239.380],
+    ["M9", 628.860, 239.380],
+    ["M9", 622.860, 239.380],
+    ["M9", 730.860, 239.380],
+    ["M9", 724.860, 239.380],
+    ["M9", 718.860, 239.380],
+    ["M9", 832.860, 239.380],
+    ["M9", 826.860, 239.380],
+    ["M9", 820.860, 239.380],
+    ["M9", 82.860, 289.380],
+    ["M9", 76.860, 289.380],
+    ["M9", 70.860, 289.380],
+    ["M9", 178.860, 289.380],
+    ["M9", 172.860, 289.380],
+    ["M9", 280.860, 289.380],
+    ["M9", 274.860, 289.380],
+    ["M9", 268.860, 289.380],
+    ["M9", 382.860, 289.380],
+    ["M9", 376.860, 289.380],
+    ["M9", 370.860, 289.380],
+    ["M9", 478.860, 289.380],
+    ["M9", 472.860, 289.380],
+    ["M9", 580.860, 289.380],
+    ["M9", 574.860, 289.380],
+    ["M9", 568.860, 289.380],
+    ["M9", 682.860, 289.380],
+    ["M9", 676.860, 289.380],
+    ["M9", 670.860, 289.380],
+    ["M9", 778.860, 289.380],
+    ["M9", 772.860, 289.380],
+    ["M9", 28.860, 339.380],
+    ["M9", 22.860, 339.380],
+    ["M9", 130.860, 339.380],
+    ["M9", 124.860, 339.380],
+    ["M9", 118.860, 339.380],
+    ["M9", 232.860, 339.380],
+    ["M9", 226.860, 339.380],
+    ["M9", 220.860, 339.380],
+    ["M9", 328.860, 339.380],
+    ["M9", 322.860, 339.380],
+    ["M9", 430.860, 339.380],
+    ["M9", 424.860, 339.380],
+    ["M9", 418.860, 339.380],
+    ["M9", 532.860, 339.380],
+    ["M9", 526.860, 339.380],
+    ["M9", 520.860, 339.380],
+    ["M9", 628.860, 339.380],
+    ["M9", 622.860, 339.380],
+    ["M9", 730.860, 339.380],
+    ["M9", 724.860, 339.380],
+    ["M9", 718.860, 339.380],
+    ["M9", 832.860, 339.380],
+    ["M9", 826.860, 339.380],
+    ["M9", 820.860, 339.380],
+    ["M9", 82.860, 389.380],
+    ["M9", 76.860, 389.380],
+    ["M9", 70.860, 389.380],
+    ["M9", 178.860, 389.380],
+    ["M9", 172.860, 389.380],
+    ["M9", 280.860, 389.380],
+    ["M9", 274.860, 389.380],
+    ["M9", 268.860, 389.380],
+    ["M9", 382.860, 389.380],
+    ["M9", 376.860, 389.380],
+    ["M9", 370.860, 389.380],
+    ["M9", 478.860, 389.380],
+    ["M9", 472.860, 389.380],
+    ["M9", 580.860, 389.380],
+    ["M9", 574.860, 389.380],
+    ["M9", 568.860, 389.380],
+    ["M9", 682.860, 389.380],
+    ["M9", 676.860, 389.380],
+    ["M9", 670.860, 389.380],
+    ["M9", 778.860, 389.380],
+    ["M9", 772.860, 389.380],
 ]
 sources.VSS = [
-    ["M9", 79.860, 37.060],
-    ["M9", 73.860, 37.060],
-    ["M9", 181.860, 37.060],
-    ["M9", 175.860, 37.060],
-    ["M9", 169.860, 37.060],
-    ["M9", 283.860, 37.060],
-    ["M9", 277.860, 37.060],
-    ["M9", 271.860, 37.060],
-    ["M9", 379.860, 37.060],
-    ["M9", 373.860, 37.060],
-    ["M9", 481.860, 37.060],
-    ["M9", 475.860, 37.060],
-    ["M9", 469.860, 37.060],
-    ["M9", 583.860, 37.060],
-    ["M9", 577.860, 37.060],
-    ["M9", 571.860, 37.060],
-    ["M9", 679.860, 37.060],
-    ["M9", 673.860, 37.060],
-    ["M9", 781.860, 37.060],
-    ["M9", 775.860, 37.060],
-    ["M9", 769.860, 37.060],
-    ["M9", 31.860, 87.060],
-    ["M9", 25.860, 87.060],
-    ["M9", 19.860, 87.060],
-    ["M9", 133.860, 87.060],
-    ["M9", 127.860, 87.060],
-    ["M9", 121.860, 87.060],
-    ["M9", 229.860, 87.060],
-    ["M9", 223.860, 87.060],
-    ["M9", 331.860, 87.060],
-    ["M9", 325.860, 87.060],
-    ["M9", 319.860, 87.060],
-    ["M9", 433.860, 87.060],
-    ["M9", 427.860, 87.060],
-    ["M9", 421.860, 87.060],
-    ["M9", 529.860, 87.060],
-    ["M9", 523.860, 87.060],
-    ["M9", 631.860, 87.060],
-    ["M9", 625.860, 87.060],
-    ["M9", 619.860, 87.060],
-    ["M9", 733.860, 87.060],
-    ["M9", 727.860, 87.060],
-    ["M9", 721.860, 87.060],
-    ["M9", 829.860, 87.060],
-    ["M9", 823.860, 87.060],
-    ["M9", 79.860, 137.060],
-    ["M9", 73.860, 137.060],
-    ["M9", 181.860, 137.060],
-    ["M9", 175.860, 137.060],
-    ["M9", 169.860, 137.060],
-    ["M9", 283.860, 137.060],
-    ["M9", 277.860, 137.060],
-    ["M9", 271.860, 137.060],
-    ["M9", 379.860, 137.060],
-    ["M9", 373.860, 137.060],
-    ["M9", 481.860, 137.060],
-    ["M9", 475.860, 137.060],
-    ["M9", 469.860, 137.060],
-    ["M9", 583.860, 137.060],
-    ["M9", 577.860, 137.060],
-    ["M9", 571.860, 137.060],
-    ["M9", 679.860, 137.060],
-    ["M9", 673.860, 137.060],
-    ["M9", 781.860, 137.060],
-    ["M9", 775.860, 137.060],
-    ["M9", 769.860, 137.060],
-    ["M9", 31.860, 187.060],
-    ["M9", 25.860, 187.060],
-    ["M9", 19.860, 187.060],
-    ["M9", 133.860, 187.060],
-    ["M9", 127.860, 187.060],
-    ["M9", 121.860, 187.060],
-    ["M9", 229.860, 187.060],
-    ["M9", 223.860, 187.060],
-    ["M9", 331.860, 187.060],
-    ["M9", 325.860, 187.060],
-    ["M9", 319.860, 187.060],
-    ["M9", 433.860, 187.060],
-    ["M9", 427.860, 187.060],
-    ["M9", 421.860, 187.060],
-    ["M9", 529.860, 187.060],
-    ["M9", 523.860, 187.060],
-    ["M9", 631.860, 187.060],
-    ["M9", 625.860, 187.060],
-    ["M9", 619.860, 187.060],
-    ["M9", 733.860, 187.060],
-    ["M9", 727.860, 187.060],
-    ["M9", 721.860, 187.060],
-    ["M9", 829.860, 187.060],
-    ["M9", 823.860, 187.060],
-    ["M9", 79.860, 237.060],
-    ["M9", 73.860, 237.060],
-    ["M9", 181.860, 237.060],
-    ["M9", 175.860, 237.060],
-    ["M9", 169.860, 237.060],
-    ["M9", 283.860, 237.060],
-    ["M9", 277.860, 237.060],
-    ["M9", 271.860, 237.060],
-    ["M9", 379.860, 237.060],
-    ["M9", 373.860, 237.060],
-    ["M9", 481.860, 237.060],
-    ["M9", 475.860, 237.060],
-    ["M9", 469.860, 237.060],
-    ["M9", 583.860, 237.060],
-    ["M9", 577.860, 237.060],
-    ["M9", 571.860, 237.060],
-    ["M9", 679.860, 237.060],
-    ["M9", 673.860, 237.060],
-    ["M9", 781.860, 237.060],
-    ["M9", 775.860, 237.060],
-    ["M9", 769.860, 237.060],
-    ["M9", 31.860, 287.060],
-    ["M9", 25.860, 287.060],
-    ["M9", 19.860, 287.060],
-    ["M9", 133.860, 287.060],
-    ["M9", 127.860, 287.060],
-    ["M9", 121.860, 287.060],
-    ["M9", 229.860, 287.060],
-    ["M9", 223.860, 287.060],
-    ["M9", 331.860, 287.060],
-    ["M9", 325.860, 287.060],
-    ["M9", 319.860, 287.060],
-    ["M9", 433.860, 287.060],
-    ["M9", 427.860, 287.060],
-    ["M9", 421.860, 287.060],
-    ["M9", 529.860, 287.060],
-    ["M9", 523.860, 287.060],
-    ["M9", 631.860, 287.060],
-    ["M9", 625.860, 287.060],
-    ["M9", 619.860, 287.060],
-    ["M9", 733.860, 287.060],
-    ["M9", 727.860, 287.060],
-    ["M9", 721.860, 287.060],
-    ["M9", 829.860, 287.060],
-    ["M9", 823.860, 287.060],
-    ["M9", 79.860, 337.060],
-    ["M9", 73.860, 337.060],
-    ["M9", 181.860, 337.060],
-    ["M9", 175.860, 337.060],
-    ["M9", 169.860, 337.060],
-    ["M9", 283.860, 337.060],
-    ["M9", 277.860, 337.060],
-    ["M9", 271.860, 337.060],
-    ["M9", 379.860, 337.060],
-    ["M9", 373.860, 337.060],
-    ["M9", 481.860, 337.060],
-    ["M9", 475.860, 337.060],
-    ["M9", 469.860, 337.060],
-    ["M9", 583.860, 337.060],
-    ["M9", 577.860, 337.060],
-    ["M9", 571.860, 337.060],
-    ["M9", 679.860, 337.060],
-    ["M9", 673.860, 337.060],
-    ["M9", 781.860, 337.060],
-    ["M9", 775.860, 337.060],
-    ["M9", 769.860, 337.060],
-    ["M9", 31.860, 387.060],
-    ["M9", 25.860, 387.060],
-    ["M9", 19.860, 387.060],
-    ["M9", 133.860, 387.060],
-    ["M9", 127.860, 387.060],
-    ["M9", 121.860, 387.060],
-    ["M9", 229.860, 387.060],
-    ["M9", 223.860, 387.060],
-    ["M9", 331.860, 387.060],
-    ["M9", 325.860, 387.060],
-    ["M9", 319.860, 387.060],
-    ["M9", 433.860, 387.060],
-    ["M9", 427.860, 387.060],
-    ["M9", 421.860, 387.060],
-    ["M9", 529.860, 387.060],
-    ["M9", 523.860, 387.060],
-    ["M9", 631.860, 387.060],
-    ["M9", 625.860, 387.060],
-    ["M9", 619.860, 387.060],
-    ["M9", 733.860, 387.060],
-    ["M9", 727.860, 387.060],
-    ["M9", 721.860, 387.060],
-    ["M9", 829.860, 387.060],
-    ["M9", 823.860, 387.060],
-    ["M9", 79.860, 437.060],
-    ["M9", 73.860, 437.060],
-    ["M9", 181.860, 437.060],
-    ["M9", 175.860, 437.060],
-    ["M9", 169.860, 437.060],
-    ["M9", 283.860, 437.060],
-    ["M9", 277.860, 437.060],
-    ["M9", 271.860, 437.060],
-    ["M9", 379.860, 437.060],
-    ["M9", 373.860, 437.060],
-    ["M9", 481.860, 437.060],
-    ["M9", 475.860, 437.060],
-    ["M9", 469.860, 437.060],
-    ["M9", 583.860, 437.060],
-    ["M9", 577.860, 437.060],
-    ["M9", 571.860, 437.060],
-    ["M9", 679.860, 437.060],
-    ["M9", 673.860, 437.060],
-    ["M9", 781.860, 437.060],
-    ["M9", 775.860, 437.060],
-    ["M9", 769.860, 437.060],
+    ["M9", 79.860, 39.380],
+    ["M9", 73.860, 39.380],
+    ["M9", 181.860, 39.380],
+    ["M9", 175.860, 39.380],
+    ["M9", 169.860, 39.380],
+    ["M9", 283.860, 39.380],
+    ["M9", 277.860, 39.380],
+    ["M9", 271.860, 39.380],
+    ["M9", 379.860, 39.380],
+    ["M9", 373.860, 39.380],
+    ["M9", 481.860, 39.380],
+    ["M9", 475.860, 39.380],
+    ["M9", 469.860, 39.380],
+    ["M9", 583.860, 39.380],
+    ["M9", 577.860, 39.380],
+    ["M9", 571.860, 39.380],
+    ["M9", 679.860, 39.380],
+    ["M9", 673.860, 39.380],
+    ["M9", 781.860, 39.380],
+    ["M9", 775.860, 39.380],
+    ["M9", 769.860, 39.380],
+    ["M9", 31.860, 89.380],
+    ["M9", 25.860, 89.380],
+    ["M9", 19.860, 89.380],
+    ["M9", 133.860, 89.380],
+    ["M9", 127.860, 89.380],
+    ["M9", 121.860, 89.380],
+    ["M9", 229.860, 89.380],
+    ["M9", 223.860, 89.380],
+    ["M9", 331.860, 89.380],
+    ["M9", 325.860, 89.380],
+    ["M9", 319.860, 89.380],
+    ["M9", 433.860, 89.380],
+    ["M9", 427.860, 89.380],
+    ["M9", 421.860, 89.380],
+    ["M9", 529.860, 89.380],
+    ["M9", 523.860, 89.380],
+    ["M9", 631.860, 89.380],
+    ["M9", 625.860, 89.380],
+    ["M9", 619.860, 89.380],
+    ["M9", 733.860, 89.380],
+    ["M9", 727.860, 89.380],
+    ["M9", 721.860, 89.380],
+    ["M9", 829.860, 89.380],
+    ["M9", 823.860, 89.380],
+    ["M9", 79.860, 139.380],
+    ["M9", 73.860, 139.380],
+    ["M9", 181.860, 139.380],
+    ["M9", 175.860, 139.380],
+    ["M9", 169.860, 139.380],
+    ["M9", 283.860, 139.380],
+    ["M9", 277.860, 139.380],
+    ["M9", 271.860, 139.380],
+    ["M9", 379.860, 139.380],
+    ["M9", 373.860, 139.380],
+    ["M9", 481.860, 139.380],
+    ["M9", 475.860, 139.380],
+    ["M9", 469.860, 139.380],
+    ["M9", 583.860, 139.380],
+    ["M9", 577.860, 139.380],
+    ["M9", 571.860, 139.380],
+    ["M9", 679.860, 139.380],
+    ["M9", 673.860, 139.380],
+    ["M9", 781.860, 139.380],
+    ["M9", 775.860, 139.380],
+    ["M9", 769.860, 139.380],
+    ["M9", 31.860, 189.380],
+    ["M9", 25.860, 189.380],
+    ["M9", 19.860, 189.380],
+    ["M9", 133.860, 189.380],
+    ["M9", 127.860, 189.380],
+    ["M9", 121.860, 189.380],
+    ["M9", 229.860, 189.380],
+    ["M9", 223.860, 189.380],
+    ["M9", 331.860, 189.380],
+    ["M9", 325.860, 189.380],
+    ["M9", 319.860, 189.380],
+    ["M9", 529.860, 189.380],
+    ["M9", 523.860, 189.380],
+    ["M9", 631.860, 189.380],
+    ["M9", 625.860, 189.380],
+    ["M9", 619.860, 189.380],
+    ["M9", 733.860, 189.380],
+    ["M9", 727.860, 189.380],
+    ["M9", 721.860, 189.380],
+    ["M9", 829.860, 189.380],
+    ["M9", 823.860, 189.380],
+    ["M9", 79.860, 239.380],
+    ["M9", 73.860, 239.380],
+    ["M9", 181.860, 239.380],
+    ["M9", 175.860, 239.380],
+    ["M9", 169.860, 239.380],
+    ["M9", 283.860, 239.380],
+    ["M9", 277.860, 239.380],
+    ["M9", 271.860, 239.380],
+    ["M9", 379.860, 239.380],
+    ["M9", 373.860, 239.380],
+    ["M9", 481.860, 239.380],
+    ["M9", 475.860, 239.380],
+    ["M9", 469.860, 239.380],
+    ["M9", 583.860, 239.380],
+    ["M9", 577.860, 239.380],
+    ["M9", 571.860, 239.380],
+    ["M9", 679.860, 239.380],
+    ["M9", 673.860, 239.380],
+    ["M9", 781.860, 239.380],
+    ["M9", 775.860, 239.380],
+    ["M9", 769.860, 239.380],
+    ["M9", 31.860, 289.380],
+    ["M9", 25.860, 289.380],
+    ["M9", 19.860, 289.380],
+    ["M9", 133.860, 289.380],
+    ["M9", 127.860, 289.380],
+    ["M9", 121.860, 289.380],
+    ["M9", 229.860, 289.380],
+    ["M9", 223.860, 289.380],
+    ["M9", 331.860, 289.380],
+    ["M9", 325.860, 289.380],
+    ["M9", 319.860, 289.380],
+    ["M9", 433.860, 289.380],
+    ["M9", 427.860, 289.380],
+    ["M9", 421.860, 289.380],
+    ["M9", 529.860, 289.380],
+    ["M9", 523.860, 289.380],
+    ["M9", 631.860, 289.380],
+    ["M9", 625.860, 289.380],
+    ["M9", 619.860, 289.380],
+    ["M9", 733.860, 289.380],
+    ["M9", 727.860, 289.380],
+    ["M9", 721.860, 289.380],
+    ["M9", 829.860, 289.380],
+    ["M9", 823.860, 289.380],
+    ["M9", 79.860, 339.380],
+    ["M9", 73.860, 339.380],
+    ["M9", 181.860, 339.380],
+    ["M9", 175.860, 339.380],
+    ["M9", 169.860, 339.380],
+    ["M9", 283.860, 339.380],
+    ["M9", 277.860, 339.380],
+    ["M9", 271.860, 339.380],
+    ["M9", 379.860, 339.380],
+    ["M9", 373.860, 339.380],
+    ["M9", 481.860, 339.380],
+    ["M9", 475.860, 339.380],
+    ["M9", 469.860, 339.380],
+    ["M9", 583.860, 339.380],
+    ["M9", 577.860, 339.380],
+    ["M9", 571.860, 339.380],
+    ["M9", 679.860, 339.380],
+    ["M9", 673.860, 339.380],
+    ["M9", 781.860, 339.380],
+    ["M9", 775.860, 339.380],
+    ["M9", 769.860, 339.380],
+    ["M9", 31.860, 389.380],
+    ["M9", 25.860, 389.380],
+    ["M9", 19.860, 389.380],
+    ["M9", 133.860, 389.380],
+    ["M9", 127.860, 389.380],
+    ["M9", 121.860, 389.380],
+    ["M9", 229.860, 389.380],
+    ["M9", 223.860, 389.380],
+    ["M9", 331.860, 389.380],
+    ["M9", 325.860, 389.380],
+    ["M9", 319.860, 389.380],
+    ["M9", 433.860, 389.380],
+    ["M9", 427.860, 389.380],
+    ["M9", 421.860, 389.380],
+    ["M9", 529.860, 389.380],
+    ["M9", 523.860, 389.380],
+    ["M9", 631.860, 389.380],
+    ["M9", 625.860, 389.380],
+    ["M9", 619.860, 389.380],
+    ["M9", 733.860, 389.380],
+    ["M9", 727.860, 389.380],
+    ["M9", 721.860, 389.380],
+    ["M9", 829.860, 389.380],
+    ["M9", 823.860, 389.380],
 ]
