@@ -147,8 +147,38 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_SCRIPTS) 
 	$(SLICE_RUN) do-5_2_route || test -f $(SLICE_RESULTS)/5_2_route.odb
 	$(SLICE_RUN) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# final database, GDS, netlist and parasitics
-SLICE_FINAL_DB = $(SLICE_RESULTS)/6_final.odb
+# ECO: the last timing and slew repairs on the extracted routed slice (hold at
+# the key inputs at the fast corner, slews on long nets, the last setup
+# misses), written as a flow variant of its own as the tile's is, so that
+# the stock final stage and GDS merge take it from there. It runs with the
+# slice's router settings and on the slice's thread count, and repairs round
+# by round on extracted wires (flow/bfc_slice/eco.tcl says why).
+SLICE_ECO_RESULTS = $(SLICE_FLOW)/results/asap7/bfc_slice/eco
+SLICE_ECO_RUN = $(SLICE_RUN) FLOW_VARIANT=eco
+SLICE_HOLD_MARGIN = 10
+SLICE_SETUP_MARGIN = 0
+SLICE_PNR_SHELL = $(PNR_EXE) -no_init -threads $(SLICE_THREADS) -exit
+
+.PHONY: eco-slice
+eco-slice: $(SLICE_ECO_RESULTS)/6_final.odb
+$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/bfc_slice/eco.tcl \
+  flow/bfc_slice/router_settings.tcl $(PNR_SETTINGS) $(PNR_SLICE_SETTINGS)
+	mkdir -p $(@D)
+	ECO_DB=$< ECO_SDC=$(SLICE_RESULTS)/1_2_yosys.sdc ECO_OUT=$@ ECO_OUT_SDC=$(@D)/6_1_fill.sdc \
+	ECO_SPEF=$(@D)/eco.spef ECO_DRC=$(@D)/eco_drc.rpt SLOW_LIBS="$(SLICE_LIBS_slow)" FAST_LIBS="$(SLICE_LIBS_fast)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE_CELLS="$(DONT_USE)" \
+	HOLD_SLACK_MARGIN=$(SLICE_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(SLICE_SETUP_MARGIN) \
+	FILL_CELLS="FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*" \
+	$(SLICE_PNR_SHELL) flow/bfc_slice/eco.tcl > $(SLICE)/eco.log 2>&1
+
+$(SLICE_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_RESULTS)/6_1_fill.odb
+	$(SLICE_ECO_RUN) do-6_report
+
+# final database, GDS, netlist and parasitics; the ECO's when SLICE_ECO is 1
+SLICE_ECO = 1
+SLICE_FINAL_VARIANT = $(if $(filter 1,$(SLICE_ECO)),eco,base)
+SLICE_FINAL_RESULTS = $(SLICE_FLOW)/results/asap7/bfc_slice/$(SLICE_FINAL_VARIANT)
+SLICE_FINAL_DB = $(SLICE_FINAL_RESULTS)/6_final.odb
 SLICE_CORNERS = slow fast
 
 # The layout's own results have a target of their own, apart from the timing
@@ -159,7 +189,7 @@ layout-slice: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/fi
 final-slice: layout-slice $(SLICE)/final_slow.rpt $(SLICE)/final_fast.rpt
 # With a route left open, the final report's extraction refuses the layout
 # (RCX-0577) after the final database is written, and the database is kept.
-$(SLICE_FINAL_DB): $(SLICE_RESULTS)/5_route.odb flow/bfc_slice/final_pre.tcl
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb flow/bfc_slice/final_pre.tcl
 	rm -f $@
 	$(SLICE_RUN) do-finish || test -f $@
 
@@ -173,12 +203,12 @@ $(TILE)/final_merge.gds: $(TILE)/final.gds flow/common/prefix_cells.py
 	python3 flow/common/prefix_cells.py $< $@ bfc_tile_
 
 $(SLICE)/final.gds: $(SLICE_FINAL_DB) $(TILE)/final_merge.gds
-	rm -f $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_1_merged.gds
-	$(SLICE_RUN) do-gds
-	cp $(SLICE_RESULTS)/6_final.gds $@
+	rm -f $(SLICE_FINAL_RESULTS)/6_final.gds $(SLICE_FINAL_RESULTS)/6_1_merged.gds
+	$(SLICE_RUN) FLOW_VARIANT=$(SLICE_FINAL_VARIANT) do-gds
+	cp $(SLICE_FINAL_RESULTS)/6_final.gds $@
 
 $(SLICE)/final.v: $(SLICE_FINAL_DB)
-	cp $(SLICE_RESULTS)/6_final.v $@
+	cp $(SLICE_FINAL_RESULTS)/6_final.v $@
 
 $(addprefix $(SLICE)/final_,$(addsuffix .spef,$(SLICE_CORNERS))) &: $(SLICE_FINAL_DB) flow/common/extract.tcl
 	LAYOUT_DB=$< LAYOUT_SPEF=$(SLICE)/final CORNERS="$(SLICE_CORNERS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
@@ -188,9 +218,11 @@ $(SLICE)/final_slow.rpt $(SLICE)/final_fast.rpt: $(SLICE)/final_%.rpt: $(SLICE_F
   flow/common/report_layout.tcl
 	LAYOUT_DB=$< $(SLICE_REPORT) LAYOUT_SPEF=$(SLICE)/final_$*.spef $(PNR_SHELL) flow/common/report_layout.tcl > $@
 
+SLICE_ROUTE_DRC_base = $(SLICE_FLOW)/reports/asap7/bfc_slice/base/5_route_drc.rpt
+SLICE_ROUTE_DRC_eco = $(SLICE_ECO_RESULTS)/eco_drc.rpt
 $(SLICE)/final_route.rpt: $(SLICE_FINAL_DB) flow/common/report_route.tcl
 	LAYOUT_DB=$< ROUTE_CONGESTION=$(SLICE_FLOW)/reports/asap7/bfc_slice/base/congestion.rpt \
-	ROUTE_DRC=$(SLICE_FLOW)/reports/asap7/bfc_slice/base/5_route_drc.rpt ANTENNA_REPORT=$(SLICE)/final_antennas.rpt \
+	ROUTE_DRC=$(SLICE_ROUTE_DRC_$(SLICE_FINAL_VARIANT)) ANTENNA_REPORT=$(SLICE)/final_antennas.rpt \
 	$(PNR_SHELL) flow/common/report_route.tcl > $@
 
 $(SLICE)/final_scan.rpt: $(SLICE_FINAL_DB)
