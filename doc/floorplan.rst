@@ -298,7 +298,7 @@ die centre.
    +----------+--+----------+--+----------+--+----------+
    |  tile 4  |  |  tile 5  |  |  tile 6  |  |  tile 7  |   MX, pins down
    +----------+--+----------+--+----------+--+----------+
-   | key_*      spine, 261.36 um                  res_* |
+   | key_*      spine, 216.0 um                   res_* |
    | west       allocator, crossbars,              east |
    |            register block   [sensor + halo]        |
    +----------+--+----------+--+----------+--+----------+
@@ -360,17 +360,29 @@ nets across that cut, against 6,551 tracks at the flow's adjustments. The
 broadcast alone took 3,935, because its repeater trees crossed the middle
 more than once. With the broadcast register held twice, once for each half
 of the banks, the plan's count holds again, and the spine grew by 54 um (200
-rows) to 261.36 um, which gives the router about 2,200 more tracks at every
-cut, about 60% use at the cut beside the sensor. The die is 853.524 x
+rows) to 261.36 um, which gave the router about 2,200 more tracks at every
+cut, about 60% use at the cut beside the sensor, on a die of 853.524 x
 474.12, 1.80 times as wide as tall.
+
+The specification then bounded the outline at 366,000 um2, twice as wide as
+tall. The spine went back to 216.0 um (800 rows), which with the tiles'
+104.22 and the two margins of 2.16 gives a height of 428.76 and a die of
+853.524 x 428.76 (365,957 um2, 1.99 to 1). By then the copies of the
+broadcast register, the bank multiplexers and the stage registers were
+placed by ``flow/bfc_slice/place_registers.tcl`` so that no request crosses
+the middle twice, and the narrower spine routed: the placed estimate uses
+89% of the spine's tracks at tile column 1, 94% at the channel between
+columns 2 and 3 and 78% at the cut beside the sensor, and global routing
+ended with 13 tracks of overflow on 13 gcell edges, against 72 on the 261.36
+um spine (``runs/slice-route-18``).
 
 =================== ============================== =====================
 Outline             Lower left                     Upper right
 =================== ============================== =====================
-die                 (0, 0)                         (853.524, 474.12)
-core                (2.16, 2.16)                   (851.364, 471.96)
-spine               (2.16, 106.38)                 (851.364, 367.74)
-central channel     (421.092, 367.74)              (432.432, 474.12)
+die                 (0, 0)                         (853.524, 428.76)
+core                (2.16, 2.16)                   (851.364, 426.6)
+spine               (2.16, 106.38)                 (851.364, 322.38)
+central channel     (421.092, 322.38)              (432.432, 428.76)
 =================== ============================== =====================
 
 Tiles and sensor
@@ -383,24 +395,24 @@ Instance        Orientation   Lower left               Upper right
 ``u_tile[1]``   R0            (217.296, 2.16)          (421.092, 106.38)
 ``u_tile[2]``   R0            (432.432, 2.16)          (636.228, 106.38)
 ``u_tile[3]``   R0            (647.568, 2.16)          (851.364, 106.38)
-``u_tile[4]``   MX            (2.16, 367.74)           (205.956, 471.96)
-``u_tile[5]``   MX            (217.296, 367.74)        (421.092, 471.96)
-``u_tile[6]``   MX            (432.432, 367.74)        (636.228, 471.96)
-``u_tile[7]``   MX            (647.568, 367.74)        (851.364, 471.96)
-``u_sensor``    R0            (406.752, 201.072)       (446.752, 241.072)
+``u_tile[4]``   MX            (2.16, 322.38)           (205.956, 426.6)
+``u_tile[5]``   MX            (217.296, 322.38)        (421.092, 426.6)
+``u_tile[6]``   MX            (432.432, 322.38)        (636.228, 426.6)
+``u_tile[7]``   MX            (647.568, 322.38)        (851.364, 426.6)
+``u_sensor``    R0            (406.752, 178.368)       (446.752, 218.368)
 =============== ============= ======================== =====================
 
-The sensor's centre (426.752, 221.072) lies 16.0 south of the die centre
-(426.762, 237.06). Its lower left corner is snapped to 0.048, so its M4 pins
+The sensor's centre (426.752, 198.368) lies 16.0 south of the die centre
+(426.762, 214.38). Its lower left corner is snapped to 0.048, so its M4 pins
 lie on tracks. Its pins face west, where the placer puts the sensor interface
 (beside the register block).
 
-The keep-out is the 48 um box from (402.752, 197.072) to (450.752, 245.072).
+The keep-out is the 48 um box from (402.752, 174.368) to (450.752, 222.368).
 No cell may stand in it, which a placement blockage over the box ensures, and
 the rows stop 6 (in x) and 4 (in y) short of every macro, so the box also holds
 no rail. No net but the sensor's own may enter it below M7. Routing
 obstructions on M1 to M6 cover the whole box, except on M4 a strip of the
-west halo in front of the pins, from y 217.180 to 224.444 (half a micron
+west halo in front of the pins, from y 194.476 to 201.740 (half a micron
 beyond the first and last pin). The strip ends at the sensor, whose own
 obstruction closes M4 over its body, and M3 and M5 are closed above and below
 it, so a wire that enters the strip cannot leave it elsewhere. Only the
@@ -422,8 +434,8 @@ straps.
 =============== ===== ============================== ==========================
 Group           Pins  Where                          Layers
 =============== ===== ============================== ==========================
-``key_*``       2,384 west edge, y 106.38 to 367.74, M4 and M6, alternating
-                      eight bands of 32.67 in lane
+``key_*``       2,384 west edge, y 106.38 to 322.38, M4 and M6, alternating
+                      eight bands of 27.0 in lane
                       order from the south
 ``res_*``       176   east edge, the same bands      M4 and M6, alternating
 north ports     156   north edge, central channel    M3, M5 and M7, in turn

@@ -1,0 +1,123 @@
+==============
+slice-route-18
+==============
+
+The slice at the specification's outline of at most 366,000 um2, twice as
+wide as tall, with a scripted ECO stage on the routed database and a
+threshold recovery that spares the clock tree and slow-edged nets.
+
+Changes
+=======
+
+* ``flow/bfc_slice/config.mk``: die 853.524 x 428.76 um (365,957 um2, 1.99
+  to 1), core 2.16 to 851.364 by 2.16 to 426.6. The spine between the two
+  rows of tiles is 216.0 um (800 rows) instead of 261.36. The sensor stays
+  16.0 um south of the die centre, now at (426.752, 198.368), and the
+  supply sources of ``signoff/bfc_slice.toml`` follow the new bump map (180
+  VDD and 177 VSS points, the VDDS bump over the sensor).
+* ``flow/bfc_slice/vt_recover.tcl``: no clock-tree cell, and no cell whose
+  loads see 240 ps of slew or more, becomes LVT, and a swap that takes a load
+  over 300 ps is undone. ``slice-route-17`` had given LVT to the BUFx12f
+  that drove an OA332 over a long net, whose inputs then missed the Liberty
+  limit (336 ps against 320 ps at the slow corner, ``slice-se-17``).
+* ``flow/bfc_slice/eco.tcl`` and ``make eco-slice``: the router's routed
+  repair on the extracted routed slice, as a flow variant of its own (the
+  final database, GDS, netlist and reports now come from it).
+
+Trials at global route
+======================
+
+Two trials ran in their own checkouts on four threads, from the slice's own
+synthesis to global route, each judged by the overflow, the use of the
+spine's horizontal tracks at each cut (``flow/bfc_slice/congestion.tcl`` on
+the placed database) and the failing ends at global route (propagated
+clocks, global-route parasitics, ``func`` mode). ``slice-route-17`` is the
+reference.
+
+========================== ================== ================== ==================
+Figure                     ``slice-route-17`` 2:1 outline        split broadcast
+                           (261.36 um spine)  (216.0 um spine)   gates, 261.36 um
+========================== ================== ================== ==================
+spine use at tile column 1 89% (14,530 of      89% (12,002 of     89%
+(placed estimate)          16,321 tracks)     13,476)
+at the channel between     89%                94%                87%
+columns 2 and 3
+at the cut beside the      69%                78%                69%
+sensor
+global-route overflow      72 tracks          13 tracks          73 tracks
+slack after the clock      -129.6 ps, total   -83.9 ps, total    -120.9 ps, total
+tree's repair              -234.8 ps          -149.1 ps          -970.1 ps
+failing ends at global     2,653, total       2,254, total       2,425, total
+route                      -57.1 ns           -21.2 ns           -29.4 ns
+broadcast copies into the  -47.2 ps, 98 ends  -19.1 ps, 44 ends  -59.9 ps, 356 ends
+bank multiplexers
+========================== ================== ================== ==================
+
+At global route the estimates of the slice's long nets are pessimistic: the
+routed slice of ``slice-route-17`` had its setup at -31.0 ps where global
+route read -75 ps. The figures compare layouts; they do not predict the
+routed slack.
+
+The narrower spine shortens every north-south wire from the tiles' pins to
+the spine's registers. The wires across the busiest cuts fell by about a
+sixth (14,530 to 12,002 at tile column 1), so their use stayed at about the
+same share of fewer tracks. The 2:1 outline was taken. The main run on
+eight threads gave the same figures as the four-thread trial, to the track
+and the picosecond.
+
+The other trial held each lane's broadcast register behind two clock gates,
+one for each copy, each with its own enable register, and moved every clock
+gate to the centre of the registers that it gates (in
+``flow/bfc_slice/place_registers.tcl``). In ``slice-route-17`` lane 6's
+single gate drives 660 registers spread over 400 um of both halves, and its
+branch of the tree was 228 ps deep against 95 ps for a bank's gate. With the
+split gates the gated branches were shallower (the tree builder reports the
+clock reaching a gate 153 ps before its last register, against 242 ps), but
+the paths from the copies into the bank multiplexers got worse: the copies
+were still clocked about 135 ps after the multiplexers' registers at global
+route (757 ps against 622 ps on lane 2's copy into bank 4), so the tree
+builder's balance of gated branches, not the gates' places, decides these
+paths. It was not taken; the RTL keeps one gate a lane.
+
+Results
+=======
+
+``make all`` (to the routed, filled database) and ``make eco-slice
+layout-slice final-slice`` on eight threads, at commit ``539e638``.
+
+=================================== ====================================
+Step                                ``slice-route-18``
+=================================== ====================================
+placement (func, slow corner)       -0.9 ps, total -1.7 ps
+global route                        13 tracks of overflow on 13 edges
+detailed route                      0 markers, 0 open nets, 0 antenna
+threshold recovery                  5,702 of 38,262 SLVT cells to LVT;
+                                    1,027 clock-tree cells and 9 cells
+                                    with slow loads left alone; 22.0%
+routed, before the ECO (flow's      setup -36.2 ps (total -126.7 ps),
+extraction, flow constraints)       hold -4.3 ps (total -6.3 ps)
+ECO, one round kept                 2 slew repairs, 20 cells resized,
+                                    4 hold buffers; 0 markers
+after the ECO                       setup -2.5 ps (total -2.7 ps),
+                                    hold +10.2 ps; 0 pins at or over
+                                    their slew and capacitance limits
+final reports (``final_slow.rpt``,  setup -3.3 ps (total -4.4 ps),
+``final_fast.rpt``)                 hold +10.2 ps at the fast corner
+SLVT share, final                   22.5% (``make check-targets``)
+cell area with the tiles            190,795 um2, 148,034 cells
+=================================== ====================================
+
+The first ECO ran the common script of the tile (``flow/common/eco.tcl``),
+which repairs after an incremental global route. Its repair read the long
+nets by their global-route estimates: it found 1,077 hold misses down to
+-105 ps where the extraction had found 3 at -4.3 ps, added 11,265 hold
+buffers, and left setup at -37.5 ps (total -567 ps). The slice's own ECO
+script replaced it before anything was kept.
+
+Clock tree (``make check-targets``, slow corner, extracted): ``clk_core``
+reaches the slice's registers at a mean of 546.2 ps (518.2 to 587.1), down
+from 615.7 in ``slice-route-17``, and the tiles' clock pins at 281.1 to
+300.8 ps. The boundary registers of the slice and the tiles spread 40.8 ps
+from their mean of 560.7 ps (target 30; 45.3 in ``slice-route-17``); the
+farthest is inside tile 2, whose pin is the earliest. That target stays a
+miss.
