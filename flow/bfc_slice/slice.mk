@@ -158,17 +158,22 @@ SLICE_ECO_RUN = $(SLICE_RUN) FLOW_VARIANT=eco
 SLICE_HOLD_MARGIN = 10
 SLICE_SETUP_MARGIN = 0
 SLICE_PNR_SHELL = $(PNR_EXE) -no_init -threads $(SLICE_THREADS) -exit
+# buffers that delay a tile's clock pin, each with its delay in ps as placed
+# beside the pin (slice-route-18: 21, 27 and 33 ps were asked; 20 to 22, 25
+# and 33 came)
+SLICE_TILE_CLOCK_CELLS = BUFx2_ASAP7_75t_SL 21 BUFx2_ASAP7_75t_L 27 BUFx2_ASAP7_75t_R 33
 
 .PHONY: eco-slice
 eco-slice: $(SLICE_ECO_RESULTS)/6_final.odb
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/bfc_slice/eco.tcl \
-  flow/bfc_slice/router_settings.tcl $(PNR_SETTINGS) $(PNR_SLICE_SETTINGS)
+  flow/bfc_slice/router_settings.tcl $(PNR_SETTINGS) $(PNR_SLICE_SETTINGS) $(TILE)/final_clocks.rpt
 	mkdir -p $(@D)
 	ECO_DB=$< ECO_SDC=$(SLICE_RESULTS)/1_2_yosys.sdc ECO_OUT=$@ ECO_OUT_SDC=$(@D)/6_1_fill.sdc \
 	ECO_SPEF=$(@D)/eco.spef ECO_DRC=$(@D)/eco_drc.rpt SLOW_LIBS="$(SLICE_LIBS_slow)" FAST_LIBS="$(SLICE_LIBS_fast)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE_CELLS="$(DONT_USE)" \
 	HOLD_SLACK_MARGIN=$(SLICE_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(SLICE_SETUP_MARGIN) \
 	FILL_CELLS="FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*" \
+	TILE_CLOCK_REPORT=$(TILE)/final_clocks.rpt TILE_CLOCK_CELLS="$(SLICE_TILE_CLOCK_CELLS)" \
 	$(SLICE_PNR_SHELL) flow/bfc_slice/eco.tcl > $(SLICE)/eco.log 2>&1
 
 $(SLICE_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_RESULTS)/6_1_fill.odb
