@@ -42,17 +42,15 @@ shift mode needs.
 Clocks
 ======
 
-============== ====== ========== ======================= ====================
-Clock          Mode   Period     Uncertainty setup/hold  Source ports
-============== ====== ========== ======================= ====================
-``clk_core``   func   672 ps     20 ps / 8 ps            ``clk_core``
-``clk_fabric`` func   2,000 ps   60 ps / 8 ps            ``clk_fabric``
-``clk_test``   shift  10,000 ps  60 ps / 8 ps            ``clk_core`` (tile)
-``clk_test_    shift  10,000 ps  60 ps / 8 ps            ``clk_core`` (slice)
-core``
-``clk_test_    shift  10,000 ps  60 ps / 8 ps            ``clk_fabric`` (slice)
-fabric``
-============== ====== ========== ======================= ====================
+=================== ====== ========== ======================= ======================
+Clock               Mode   Period     Uncertainty setup/hold  Source ports
+=================== ====== ========== ======================= ======================
+``clk_core``        func   672 ps     20 ps / 8 ps            ``clk_core``
+``clk_fabric``      func   2,000 ps   60 ps / 8 ps            ``clk_fabric``
+``clk_test``        shift  10,000 ps  60 ps / 8 ps            ``clk_core`` (tile)
+``clk_test_core``   shift  10,000 ps  60 ps / 8 ps            ``clk_core`` (slice)
+``clk_test_fabric`` shift  10,000 ps  60 ps / 8 ps            ``clk_fabric`` (slice)
+=================== ====== ========== ======================= ======================
 
 The two functional clocks are asynchronous. We declare no clock groups,
 because a group would remove the bound that every crossing must keep. Instead
@@ -103,21 +101,21 @@ above buffers the net next to the pin.
 Slice
 -----
 
-======================================== ============== ========== ===========
-Ports                                    Clock          Input max  Output max
-======================================== ============== ========== ===========
-``key_valid``, ``key_data``              ``clk_core``   300 ps
-``key_ready``                            ``clk_core``              300 ps
-``res_valid``, ``res_hit``,              ``clk_core``              270 ps
+======================================== =================== ========== ===========
+Ports                                    Clock               Input max  Output max
+======================================== =================== ========== ===========
+``key_valid``, ``key_data``              ``clk_core``        300 ps
+``key_ready``                            ``clk_core``                   300 ps
+``res_valid``, ``res_hit``,              ``clk_core``                   270 ps
 ``res_flow_id``
-``ahb_h*`` inputs                        ``clk_fabric`` 1,000 ps
-``ahb_hreadyout``, ``ahb_hresp``,        ``clk_fabric``            900 ps
+``ahb_h*`` inputs                        ``clk_fabric``      1,000 ps
+``ahb_hreadyout``, ``ahb_hresp``,        ``clk_fabric``                 900 ps
 ``ahb_hrdata``, ``temp_alarm``
-every data and scan port (shift)         ``clk_test_    3,000 ps   3,000 ps
-but the fabric's                         core``
-``ahb_h*``, ``temp_alarm``, ``scan_in``  ``clk_test_    3,000 ps   3,000 ps
-and ``scan_out`` 16 and 17 (shift)       fabric``
-======================================== ============== ========== ===========
+every data and scan port but the         ``clk_test_core``   3,000 ps   3,000 ps
+fabric's (shift)
+``ahb_h*``, ``temp_alarm``, ``scan_in``  ``clk_test_fabric`` 3,000 ps   3,000 ps
+and ``scan_out`` 16 and 17 (shift)
+======================================== =================== ========== ===========
 
 In ``shift`` every port gets 30% of the test clock, as the scan ports do in
 :doc:`interface`. The reset pins have no budget in either mode (see `Reset pins`_), and

@@ -119,5 +119,48 @@ reaches the slice's registers at a mean of 546.2 ps (518.2 to 587.1), down
 from 615.7 in ``slice-route-17``, and the tiles' clock pins at 281.1 to
 300.8 ps. The boundary registers of the slice and the tiles spread 40.8 ps
 from their mean of 560.7 ps (target 30; 45.3 in ``slice-route-17``); the
-farthest is inside tile 2, whose pin is the earliest. That target stays a
-miss.
+farthest is inside tile 2, whose pin is the earliest.
+
+The sign-off's slack, electrical and clocks checks ran alone on this layout
+(``slice-sec-18``). Slack passed in
+both modes at all three corners (worst setup +3.2 ps at the slow corner and
+worst hold +9.7 ps at the fast corner, as read from the reported paths), and
+electrical passed (the worst slew is 295 ps against 320 ps). Both checks
+failed only on their pending rows, which no longer had anything to cover.
+The run was stopped during the clocks check, once the layout below had
+replaced this one.
+
+Tile clock pins
+===============
+
+The boundary spread comes from the tiles' pins: a tile's boundary registers
+sit 256.0 ps behind its pin (237.1 to 275.5 ps, the tile's own clock
+report), and with the pins at 281 to 301 ps the registers inside tile 2
+stood 40.8 ps before the mean. Computed from the two clock reports, every
+pin at 310 to 315 ps would leave about 20 ps. The ECO
+(``flow/bfc_slice/eco.tcl``) now brings each pin to the mean arrival at the
+slice's own registers less the tile's boundary insertion (568.8 - 256.0 =
+312.8 ps), with the one buffer whose delay as placed beside the pin is
+nearest what the pin lacks, before the routed repair. A first try with
+chains of BUFx2 (RVT) overshot: one gave 32 to 34 ps and two 56 ps, and the
+pins came to 322 to 345 ps, which would have spread the registers by 42.4
+ps. With a choice of BUFx2 in SLVT, LVT and RVT (21, 27 and 33 ps asked; 20
+to 22, 25 and 33 came) the pins came to 310.2 to 321.8 ps.
+
+=================================== ====================================
+Step                                ``slice-route-18``, final
+=================================== ====================================
+tile clock pins                     310.2 to 321.8 ps (7 buffers)
+after the ECO (flow's extraction)   setup +1.2 ps, hold +10.2 ps, 0 pins
+                                    at or over their limits
+final reports                       setup +1.2 ps at the slow corner,
+                                    hold +10.2 ps at the fast corner
+boundary registers                  26.6 ps from their mean of 570.8 ps
+                                    (target 30)
+clock-pin slew, typical corner      39.6 ps at most (60 allowed)
+SLVT share                          22.0%
+cell area with the tiles            190,696 um2, 148,043 cells
+=================================== ====================================
+
+The main build reproduced the trial's ECO database byte for byte. The whole
+sign-off with ``--record`` (``signoff-slice-8``) runs on this layout.
