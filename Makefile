@@ -212,6 +212,7 @@ include flow/bfc_slice/slice.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/equiv.mk
+include scripts/handoff.mk
 
 # continuous integration, the README's test command
 .PHONY: ci

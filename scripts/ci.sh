@@ -99,6 +99,10 @@ step scan-test python3 -m pytest -q tests/test_scan_shift.py
 step equiv make -k equiv
 step equiv-test python3 -m pytest -q tests/test_equiv.py
 
+# hand-off views of the slice, read back against each other
+step handoff make handoff check-handoff
+step handoff-test python3 -m pytest -q tests/test_check_handoff.py
+
 # targets that the sign-off leaves out, on the routed levels; the tests read
 # the placed levels too
 step target-check-test python3 -m pytest -q tests/test_check_targets.py tests/test_check_drc_sram.py tests/test_check_bumps.py
