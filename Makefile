@@ -214,6 +214,17 @@ include scripts/scan.mk
 include scripts/equiv.mk
 include scripts/handoff.mk
 
+# the whole sign-off of the tile and then of the slice, on what make all built,
+# ending with both verdicts; the slice's run takes about four hours and about
+# 35 GB, and needs the machine to itself
+.PHONY: signoff
+signoff:
+	signoff run signoff/bfc_tile.toml > $(BUILD)/signoff_tile.log 2>&1; \
+	tile=$$?; tail -1 $(BUILD)/signoff_tile.log; \
+	signoff run signoff/bfc_slice.toml > $(BUILD)/signoff_slice.log 2>&1; \
+	slice=$$?; tail -1 $(BUILD)/signoff_tile.log $(BUILD)/signoff_slice.log; \
+	test $$tile -eq 0 -a $$slice -eq 0
+
 # continuous integration, the README's test command
 .PHONY: ci
 ci:
