@@ -29,3 +29,4 @@ export PNR_SLICE_SETTINGS = $(CURDIR)/tools/pnr_slice_settings.tcl
 
 # the router's deadline for a detailed route that does not converge
 export PNR_ROUTE_DEADLINE = $(CURDIR)/tools/hooks/route_deadline.tcl
+export PNR_ROUTED_REPAIR = $(CURDIR)/tools/hooks/routed_repair.tcl
