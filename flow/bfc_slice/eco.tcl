@@ -7,8 +7,8 @@
 # extraction by up to 100 ps: on slice-route-18 it found 1,077 hold misses
 # down to -105 ps where the extraction had 3 at -4.3 ps, and added 11,265
 # hold buffers, which cost setup (runs/slice-route-18). Here the router's
-# routed repair takes each round on extracted wires, routes and extracts
-# again, and undoes a round that made things worse.
+# routed repair (PNR_ROUTED_REPAIR) takes each round on extracted wires,
+# routes and extracts again, and undoes a round that made things worse.
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -179,9 +179,9 @@ eco_report "after the tile clock pins"
 foreach pin $clock_pins {
   puts [format "Tile clock pins: %s now at %.1f ps" [get_full_name $pin] [rise_arrival $pin]]
 }
-repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -output_drc $::env(ECO_DRC) -verbose 1]
+# the router's repair on extracted wires, round by round (PNR_ROUTED_REPAIR)
+source $::env(PNR_ROUTED_REPAIR)
+routed_repair $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(RCX_RULES) $::env(ECO_DRC)
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

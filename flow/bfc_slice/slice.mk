@@ -166,7 +166,8 @@ SLICE_TILE_CLOCK_CELLS = BUFx2_ASAP7_75t_SL 21 BUFx2_ASAP7_75t_L 27 BUFx2_ASAP7_
 .PHONY: eco-slice
 eco-slice: $(SLICE_ECO_RESULTS)/6_final.odb
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/bfc_slice/eco.tcl \
-  flow/bfc_slice/router_settings.tcl $(PNR_SETTINGS) $(PNR_SLICE_SETTINGS) $(TILE)/final_clocks.rpt
+  flow/bfc_slice/router_settings.tcl $(PNR_SETTINGS) $(PNR_SLICE_SETTINGS) $(PNR_ROUTED_REPAIR) \
+  $(TILE)/final_clocks.rpt
 	mkdir -p $(@D)
 	ECO_DB=$< ECO_SDC=$(SLICE_RESULTS)/1_2_yosys.sdc ECO_OUT=$@ ECO_OUT_SDC=$(@D)/6_1_fill.sdc \
 	ECO_SPEF=$(@D)/eco.spef ECO_DRC=$(@D)/eco_drc.rpt SLOW_LIBS="$(SLICE_LIBS_slow)" FAST_LIBS="$(SLICE_LIBS_fast)" \
