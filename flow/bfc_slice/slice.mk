@@ -156,7 +156,10 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_SCRIPTS) 
 SLICE_ECO_RESULTS = $(SLICE_FLOW)/results/asap7/bfc_slice/eco
 SLICE_ECO_RUN = $(SLICE_RUN) FLOW_VARIANT=eco
 SLICE_HOLD_MARGIN = 10
-SLICE_SETUP_MARGIN = 0
+# The sign-off's extraction read the slice's setup up to 9.5 ps worse than
+# the flow's on the broadcast hops (signoff-slice-8 on slice-route-18: -8.3
+# ps where the flow read +1.2), so the repair aims 10 ps beyond 0.
+SLICE_SETUP_MARGIN = 10
 SLICE_PNR_SHELL = $(PNR_EXE) -no_init -threads $(SLICE_THREADS) -exit
 # buffers that delay a tile's clock pin, each with its delay in ps as placed
 # beside the pin (slice-route-18: 21, 27 and 33 ps were asked; 20 to 22, 25
@@ -165,7 +168,7 @@ SLICE_TILE_CLOCK_CELLS = BUFx2_ASAP7_75t_SL 21 BUFx2_ASAP7_75t_L 27 BUFx2_ASAP7_
 
 .PHONY: eco-slice
 eco-slice: $(SLICE_ECO_RESULTS)/6_final.odb
-$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/bfc_slice/eco.tcl \
+$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/bfc_slice/eco.tcl flow/bfc_slice/slice.mk \
   flow/bfc_slice/router_settings.tcl $(PNR_SETTINGS) $(PNR_SLICE_SETTINGS) $(PNR_ROUTED_REPAIR) \
   $(TILE)/final_clocks.rpt
 	mkdir -p $(@D)
