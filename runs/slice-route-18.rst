@@ -162,5 +162,23 @@ SLVT share                          22.0%
 cell area with the tiles            190,696 um2, 148,043 cells
 =================================== ====================================
 
-The main build reproduced the trial's ECO database byte for byte. The whole
-sign-off with ``--record`` (``signoff-slice-8``) runs on this layout.
+The main build reproduced the trial's ECO database byte for byte.
+
+Setup margin of the ECO
+=======================
+
+The whole sign-off with ``--record`` on this layout (``signoff-slice-8``)
+passed lock, size, structure, bench, design, coverage, equiv, rtl,
+placement, crossings, gatesim, mutants, parasitics and corners, and then
+failed slack at the slow corner: -8.3 ps on 3 of 44,851 endpoints, from
+lane 4's launch transport register into its far broadcast copy
+(``transport_request[101]`` to ``held_east[101]``), where the flow's
+extraction read +1.2 ps; the other two missed by 0.6 and 0.2 ps. The copy's
+gated clock arrives 90 ps before the transport register's, and eight
+repeaters carry the hop across the middle. Before the clock balance the
+sign-off had read the slack 5.7 ps better than the flow (+3.2 against -2.5
+ps), here 9.5 ps worse, so the two extractions part by up to about 10 ps on
+these long hops. The run was stopped there, and the ECO now aims 10 ps beyond
+zero (``SLICE_SETUP_MARGIN``): its round was kept at +8.1 ps setup and +10.2
+ps hold (flow extraction), and a second round was undone for too little
+gain. The final report reads setup +7.9 ps at the slow corner.
