@@ -75,24 +75,26 @@ First review
      - Broadcast registers near the middle of the slice, hops of at most about
        530 um.
      - placed timing of the slice at the slow corner: since
-       ``slice-route-13`` the broadcast stage meets it, and ``slice-route-17``
-       places with no failing end (+9.3 ps); the spine's cuts use at most 92%
-       of their tracks after global placement (channel 2-3, ``slice-route-13``);
-       routed, the broadcast copies' hops into the bank multiplexers still
-       miss by up to 18.8 ps in the sign-off's slack check
-       (``runs/slice-route-17``)
+       ``slice-route-13`` the broadcast stage meets it; on the 2:1 outline
+       ``slice-route-18`` places at -0.9 ps, and after its ECO the
+       sign-off's slack check passes (``slice-se-18``: setup +6.8 ps at the
+       slow corner, hold +9.7 ps at the fast one); the whole sign-off
+       ``signoff-slice-9`` judges the final layout (``runs/slice-route-18``)
    * - DR-8
      - medium
      - A 48 um keep-out within 20 um of the die centre always covers the
        centre, where the allocator and the clock branch were planned.
      - Sensor about 16 um south of the centre, with the allocator and the clock
        branch point just north of the keep-out.
-     - floorplan check
+     - ``make check-floorplan`` and ``make check-targets`` on
+       ``slice-route-18``: sensor 16.0 um from the die centre, no cell in the
+       halo, no other net below M7 in the keep-out
    * - DR-9
      - low
      - 5,300 + 7,725 um2 at 63% needs 20,675 um2, and 200 x 100 um gives 65%.
      - Tile size redone from the measured cell area.
-     - floorplan check
+     - ``make check-floorplan`` on ``tile-route-15``: 65.4% of the core,
+       within 60% to 66%
 
 Second review
 =============
