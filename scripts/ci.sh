@@ -83,12 +83,11 @@ step floorplan-test python3 -m pytest -q tests/test_check_floorplan.py
 # the routed levels: constraints, macros, supplies, routes and slack; what
 # fails there must stand in signoff/pending
 step layout-tile signoff run signoff/bfc_tile.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,electrical,slack,ir --out build/signoff/ci/bfc_tile.layout
-# At the slice, CI judges placement, macros and supplies only. Its routing,
-# constraint, electrical and slack checks on the open route took over 73
-# minutes of CI's 180 and had not ended (README, open items); they run in the
-# whole sign-off by hand, and the constraints of the placed slice are judged
-# by the early run above.
-step layout-slice signoff run signoff/bfc_slice.toml --only placement,macros,grid --out build/signoff/ci/bfc_slice.layout
+# At the slice, CI judges placement, macros, supplies, electrical and slack
+# (about 18 minutes for the last two on slice-route-18). Its routing and
+# drop checks run in the whole sign-off by hand, and the constraints of the
+# placed slice are judged by the early run above.
+step layout-slice signoff run signoff/bfc_slice.toml --only placement,macros,grid,electrical,slack --out build/signoff/ci/bfc_slice.layout
 
 # scan shift through every chain, and the reset from an unknown state
 step scan-shift make scan-shift
