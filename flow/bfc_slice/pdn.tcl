@@ -42,6 +42,12 @@ add_pdn_stripe -grid sensor -layer M7 -width 0.544 -pitch 16.032 -offset 7.98 -n
 add_pdn_stripe -grid sensor -layer M7 -width 0.544 -pitch 15.984 -offset 15.996 -nets {VDDS}
 add_pdn_stripe -grid sensor -layer M8 -width $::env(PDN_TOP_WIDTH) -pitch 16 -offset 12 -nets {VDDS}
 add_pdn_stripe -grid sensor -layer M9 -width $::env(PDN_TOP_WIDTH) -pitch 15.984 -offset 15.996 -nets {VDDS}
-add_pdn_connect -grid sensor -layers {M5 M7}
+# Each M5 strap meets the M7 strap over it in one stack of at most six rows
+# of cuts, whose M6 pad stays under the deck's 0.64 um of vertical width on
+# M6, with the V6 cuts 78 nm apart (the deck wants 45 nm between them). The
+# stack over the whole 40 um strap had left one M6 shape 40 um tall and V6
+# cuts 34 nm apart: 1 marker of M6.W.2 and 255 of V6.S.1-2-3 in the
+# sign-off's drc (signoff-slice-9).
+add_pdn_connect -grid sensor -layers {M5 M7} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid sensor -layers {M7 M8}
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
