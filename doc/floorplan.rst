@@ -487,10 +487,16 @@ M8 and M9 carry only the supply, and the sign-off reads them at 0.401 ohm a
 square. Straps of 1.6 um every 10.8 um for each pair read 5.7% of drop at the
 tiles; straps of 2.0 um, the widest that the kit's deck allows, with the
 micron that it asks between wide straps, read 0.55% on VDD and 0.60% on VSS
-with the bridges (``runs/slice-route-14``).
+with the bridges (``runs/slice-route-14``). Those figures came from the
+sign-off's drop check run alone, which gave the tiles no power, so they
+measure the slice's own cells. The whole sign-off ``signoff-slice-9``, on
+the 2:1 outline and with each tile at its own run's 51.9 mW, reads 3.07% on
+VDD and 2.94% on VSS at the centres of the top tiles, against 2%; this is
+open (``runs/slice-route-18``).
 
 Bumps stand on a square grid of 50, half a pitch in from the die edges, with
-VDD and VSS alternating like a chess board (68 VDD, 67 VSS). The VDDS bump
+VDD and VSS alternating like a chess board (68 VDD and 67 VSS on the 2:1
+outline). The VDDS bump
 takes the place of the grid's bump over the sensor. ``flow/bfc_slice/bumps.tcl``
 writes each bump as points on the M9 straps of its net under its 16 um pad,
 and these points are the ``[power]`` sources in ``signoff/bfc_slice.toml``.

@@ -117,8 +117,9 @@ The 3% of static drop that the cells may see on VDD and VSS is split between
 the levels: at most 1% inside a tile, from its supply pins, and at most 2% in
 the slice's grid, from the bumps. Both are measured from the bumps, so the
 chip's package and bumps must hold the supply at each bump at its nominal
-0.7 V. VDDS may drop 2% from its bump to the sensor. The sign-off's drop on
-this layout comes from the whole run (``signoff/reports/bfc_slice.txt``).
+0.7 V. VDDS may drop 2% from its bump to the sensor. The whole sign-off of
+``slice-route-18`` (``signoff-slice-9``) reads 3.07% on VDD and 2.94% on VSS
+at the tiles, over the slice's 2% (open), and 0.90% on VDDS.
 
 Keep-out over the sensor
 ========================
@@ -140,10 +141,10 @@ reading counts as hot.
 Power
 =====
 
-The slice's power at the sign-off's workload comes from the whole sign-off
-run's power check (``signoff/reports/bfc_slice.txt``). The placed estimate of
-``slice-route-18`` at default activity gives 135 mW for the slice's own cells
-(``build/bfc_slice/placed_ir.rpt``), with each tile counted at 37 mW.
+At the sign-off's workload (the bench's ``workload`` run, typical corner)
+the slice draws 434.9 mW (``signoff-slice-9``): 417.4 mW in the eight tiles
+(each at its own run's 51.9 mW, most of it in its SRAMs) and the sensor, and
+17.5 mW in the slice's own cells. VDDS carries the sensor's 3 mA.
 
 Tile budgets
 ============

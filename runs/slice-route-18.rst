@@ -182,3 +182,38 @@ these long hops. The run was stopped there, and the ECO now aims 10 ps beyond
 zero (``SLICE_SETUP_MARGIN``): its round was kept at +8.1 ps setup and +10.2
 ps hold (flow extraction), and a second round was undone for too little
 gain. The final report reads setup +7.9 ps at the slow corner.
+
+Whole sign-off
+==============
+
+``signoff-slice-9`` ran whole with ``--record`` on the layout above (commit
+``cef7667``), alone on the machine. Slack passed in both modes at every corner
+(setup +6.8 ps, hold +9.7 ps), and so did electrical, clocks (port registers
+and clock-pin slew), lvs, grid, power, macros, placement, the constraint
+checks and the function checks. Two checks failed:
+
+* ir: VDD 3.07% and VSS 2.94% against 2%, worst at the centres of tiles 4
+  and 7. The sign-off gives each tile the power of its own whole run
+  (51.9 mW, of which 46.8 mW in its SRAMs) and sinks it at one node at the
+  tile's centre; the slice's own cells see at most 0.82%. The drop analysis
+  of ``slice-ir-17`` (0.57%), which the earlier records and the README
+  quoted, ran without the tile's run and gave the tiles no power, so it
+  measured the slice's cells alone. The drop at the tiles is open.
+* drc: besides the 1,380 markers of M4.W.3 inside the tiles' SRAMs (the
+  tool item; ``make check-drc-sram`` passes on them), one marker of M6.W.2
+  (an M6 shape 40 um tall, 0.64 um allowed) and 255 of V6.S.1-2-3 (V6 cuts
+  34 nm apart, 45 nm wanted) lay in the sensor's grid, where each of its M5
+  straps met the M7 strap over it in one stack along the whole 40 um. The
+  pending row then covered the whole drc check, so these markers counted as
+  open under a reason that did not describe them; the row is now narrowed to
+  M4.W.3. ``flow/bfc_slice/pdn.tcl`` now joins each strap with one stack of at
+  most six rows of cuts 78 nm apart (commit ``5f1c077``): on the floorplan,
+  the sensor's M6 pads are at most 0.444 um tall and its V6 cuts at least
+  46 nm apart.
+
+The grid change is small, but the flow's placement is not: the layout that
+``make`` now builds from commit ``5f1c077`` (a trial in its own checkout, on
+eight threads) has other cell places throughout, its ECO keeps setup at only
++2.7 ps on the flow's extraction (+3.2 ps in the final report, hold +10.0
+ps), and no sign-off check has run on it. ``build/`` on this machine still
+holds the layout that ``signoff-slice-9`` judged.
