@@ -215,5 +215,9 @@ The grid change is small, but the flow's placement is not: the layout that
 ``make`` now builds from commit ``5f1c077`` (a trial in its own checkout, on
 eight threads) has other cell places throughout, its ECO keeps setup at only
 +2.7 ps on the flow's extraction (+3.2 ps in the final report, hold +10.0
-ps), and no sign-off check has run on it. ``build/`` on this machine still
-holds the layout that ``signoff-slice-9`` judged.
+ps). The main build then made the same layout from commit ``cb02547``, byte
+for byte (``slice-route-19`` in ``runs.csv``): placed -0.7 ps, 27 tracks of
+overflow at global route, routed with no marker, open net or antenna
+violation, -8.9 ps of setup before the ECO, SLVT 21.4%, boundary registers
+24.0 ps from their mean of 573.8 ps, 158,141 cells. Its sign-off checks are
+in the next section or still to come.
