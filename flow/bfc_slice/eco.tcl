@@ -109,6 +109,38 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# Port buffers
+# The sign-off wants a buffer or pad between every input and the logic
+# behind it. The repair after the clock tree can rebuild logic onto an
+# input's net: in slice-route-19 an AND3 hung straight on key_valid[7]
+# (signoff's electrical check, slice-sed-19). Each input whose net reaches a
+# gate other than a buffer or inverter gets a buffer of its own beside its
+# pin, which then drives all that the pin drove.
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![$master isSequential] && [$master getType] eq "CORE" && ![regexp {^(BUF|INV)} [$master getName]] } {
+      set logic 1
+    }
+  }
+  if { $logic } {
+    set box [$bterm getBBox]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]] \
+      -buffer_name port_buffer -net_name port_net
+    puts "Port buffers: [$bterm getName] drove logic and gets a buffer"
+    incr port_buffers
+  }
+}
+puts "Port buffers: $port_buffers inputs"
 set delayed {}
 foreach pin $clock_pins {
   set arrival [rise_arrival $pin]
@@ -164,6 +196,15 @@ foreach iterm $delayed {
     }
     if { $net eq {} } {
       break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if { [string match port_buffer* [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+        dict set touched [[$iterm getNet] getName] [$iterm getNet]
+      }
     }
   }
 }
