@@ -219,5 +219,11 @@ ps). The main build then made the same layout from commit ``cb02547``, byte
 for byte (``slice-route-19`` in ``runs.csv``): placed -0.7 ps, 27 tracks of
 overflow at global route, routed with no marker, open net or antenna
 violation, -8.9 ps of setup before the ECO, SLVT 21.4%, boundary registers
-24.0 ps from their mean of 573.8 ps, 158,141 cells. Its sign-off checks are
-in the next section or still to come.
+24.0 ps from their mean of 573.8 ps, 158,141 cells. The sign-off's slack,
+electrical and drc checks alone on it (``slice-sed-19``): slack passed in
+both modes at every corner; electrical failed one port buffer, because the
+repair after the clock tree had hung an AND3 straight on ``key_valid[7]``.
+The ECO now gives such an input a buffer of its own beside its pin before
+its routed repair (one input here; setup +2.7 ps and hold +10.1 ps after the
+repair), and the electrical check runs again on that layout
+(``slice-e-19b``).
