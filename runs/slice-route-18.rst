@@ -221,7 +221,10 @@ overflow at global route, routed with no marker, open net or antenna
 violation, -8.9 ps of setup before the ECO, SLVT 21.4%, boundary registers
 24.0 ps from their mean of 573.8 ps, 158,141 cells. The sign-off's slack,
 electrical and drc checks alone on it (``slice-sed-19``): slack passed in
-both modes at every corner; electrical failed one port buffer, because the
+both modes at every corner; drc found only the 1,380 markers of M4.W.3
+inside the SRAMs (``make check-drc-sram``'s script passes on them), on the
+same 740 windows, so the sensor stack's M6.W.2 and V6.S.1-2-3 markers are
+gone; electrical failed one port buffer, because the
 repair after the clock tree had hung an AND3 straight on ``key_valid[7]``.
 The ECO now gives such an input a buffer of its own beside its pin before
 its routed repair (one input here; setup +2.7 ps and hold +10.1 ps after the
