@@ -228,5 +228,6 @@ gone; electrical failed one port buffer, because the
 repair after the clock tree had hung an AND3 straight on ``key_valid[7]``.
 The ECO now gives such an input a buffer of its own beside its pin before
 its routed repair (one input here; setup +2.7 ps and hold +10.1 ps after the
-repair), and the electrical check runs again on that layout
-(``slice-e-19b``).
+repair), and the electrical check alone passes on that layout
+(``slice-e-19b``). Slack was not checked again after this one buffer; the
+flow's extraction reads the same setup and hold as before it.
