@@ -113,3 +113,22 @@ $(SLICE)/flat_slow_shift.rpt $(SLICE)/flat_fast_shift.rpt: $(SLICE)/flat_%_shift
 	TILE_NETLIST=$(TILE)/final.v SLICE_NETLIST=$(SLICE)/final.v TILE_SPEF=$(TILE)/final_$*.spef \
 	SLICE_SPEF=$(SLICE)/final_$*.spef FLAT_SDC=constraints/bfc_slice_shift.sdc CORNER=$* \
 	$(PNR_SHELL) flow/bfc_slice/flat_timing.tcl > $@
+
+# The slice's clk_core tree as built, against the plan in doc/floorplan.rst
+# (the trunk down the central channel to a branch point just north of the
+# sensor's keep-out), with its insertion delay, the balance of its branches,
+# the part of the tree that the worst setup paths share, and a drawing.
+SLICE_CLOCK_PATHS ?= 200
+$(SLICE)/final_clock_tree.rpt: $(SLICE_FINAL_DB) $(SLICE)/final_slow.spef flow/bfc_slice/clock_tree.tcl
+	CLOCK_LIBS="$(SLICE_SLOW_LIBS) $(TILE_VIEWS)/bfc_tile_ss.lib views/thermal_sensor_ss.lib" CLOCK_NAME=clk_core \
+	CLOCK_PATHS=$(SLICE_CLOCK_PATHS) SENSOR_HALO=4 LAYOUT_DB=$(SLICE_FINAL_DB) \
+	LAYOUT_SDC="constraints/bfc_slice_func.sdc $(SLICE_SDC)" LAYOUT_SPEF=$(SLICE)/final_slow.spef \
+	$(PNR_SHELL) flow/bfc_slice/clock_tree.tcl > $@.tmp && mv $@.tmp $@
+
+.PHONY: check-clock-tree
+check-clock-tree:
+	-$(call CLOCK_REPORT,$(SLICE_FINAL_DB),$(SLICE)/final_clock_tree.rpt)
+	-$(call CLOCK_REPORT,$(SLICE_FINAL_DB),$(SLICE)/final_clocks.rpt)
+	-$(call CLOCK_REPORT,$(TILE_FINAL_DB),$(TILE)/final_clocks.rpt)
+	python3 scripts/check_clock_tree.py $(SLICE)/final_clock_tree.rpt --clocks $(SLICE)/final_clocks.rpt \
+	  --block-clocks $(TILE)/final_clocks.rpt --svg $(SLICE)/clock_tree.svg

@@ -112,6 +112,10 @@ step handoff-test python3 -m pytest -q tests/test_check_handoff.py tests/test_le
 step target-check-test python3 -m pytest -q tests/test_check_targets.py tests/test_check_drc_sram.py tests/test_check_bumps.py
 miss targets make -k check-targets
 
+# the slice's clock tree against the plan: trunk, branch point and balance
+step clock-tree make check-clock-tree
+step clock-tree-test python3 -m pytest -q tests/test_check_clock_tree.py
+
 [ -n "$failures" ] && echo "failed steps:$failures"
 [ -n "$misses" ] && echo "listed misses:$misses"
 echo "$passed passed, $failed failed, $missed listed misses, in $SECONDS s"
