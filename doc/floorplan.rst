@@ -632,7 +632,48 @@ their views, so each tile pin is driven early by that much. The trunk from
 the north pin down the central channel and the branch point north of the
 sensor are what the builder chose, not drawn by hand. The repair after the
 tree reads the constraints again, so the port budgets count from the built
-tree.
+tree. The slice's ECO then brings each tile's clock pin to the mean arrival
+at the slice's registers less the tile's own insertion delay at its
+boundary registers, with one buffer a pin (``flow/bfc_slice/eco.tcl``).
+
+``make check-clock-tree`` walks the routed tree from the clock port by
+connection and holds it to this plan. On ``slice-route-19``
+(``signoff/reports/bfc_slice_clock_tree.txt``, slow corner, extracted
+wires):
+
+=================================== ==========================================
+Item                                ``slice-route-19``
+=================================== ==========================================
+trunk                               three buffers in the central channel
+                                    (x 421.09 to 432.43), north to south
+branch point                        (421.8, 222.6), 0.2 um north of the
+                                    keep-out (checked: over it in x, at most
+                                    20 um north); clock at 110.5 to 124.7 ps
+branches                            west: 10,260 registers and tiles 0, 1, 4,
+                                    5; east: 8,791 registers and tiles 2, 3,
+                                    6, 7; mean arrivals 571.9 and 570.4 ps,
+                                    1.6 ps apart (checked: at most 20)
+insertion delay                     slice registers 547.8 to 596.1 ps, mean
+                                    571.2 ps; tile pins 313.3 to 322.4 ps
+worst setup paths between two       130 of the worst 200 share only the trunk
+clocked ends                        (14.2 ps of pessimism removed), the worst
+                                    of them +6.9 ps; the rest share more
+=================================== ==========================================
+
+.. figure:: images/slice_clock_tree.svg
+   :alt: clk_core tree of slice-route-19 over the outline
+
+   The ``clk_core`` tree of ``slice-route-19``, drawn by the check: the
+   trunk and branch point in red, the branches in blue (wider the more
+   registers lie below), the tiles' clock pins in green.
+
+The plan's trunk is thus the builder's own. Two scripted forms were tried
+on the same placement (``runs/slice-cts-21.rst``): two trunk buffers placed
+by query ahead of the builder, which then built its own levels again below
+them (about 36 ps more insertion delay, setup 19 ps worse after the tree's
+repair), and the builder limited to the branch point's net and the clock
+gates' nets, which left the gates' trees unbalanced against each other.
+Neither was kept.
 
 The global router keeps only a small reserve on each layer (0.15 on M2, 0.10
 on M3 to M5, 0.05 on M6 and M7). In ``slice-route-9`` it ended with 656

@@ -624,8 +624,12 @@ As signed off (``slice-route-19``, ``signoff-slice-10``), the flow's tree
 builder builds both trees from the pins, and the slice's ECO drives each
 tile's clock pin early by the tile's insertion delay at its boundary
 registers (256.0 ps, ``tile-route-15``), with one buffer a pin
-(``flow/bfc_slice/eco.tcl``); the trunk and branch point are the builder's,
-not drawn by a script of the project. ``clk_core`` reaches the slice's
+(``flow/bfc_slice/eco.tcl``). The trunk and branch point are the builder's,
+not drawn by a script of the project: ``make check-clock-tree`` finds the
+trunk's three buffers in the central channel and the branch point 0.2 um
+north of the keep-out, with the two branches along the spine balanced to
+1.6 ps, and both scripted trunks that were tried came out worse
+(``runs/slice-cts-21.rst``). ``clk_core`` reaches the slice's
 registers at a mean of 566.6 ps at the slow corner, the registers at the
 ports and on both sides of the tile boundaries lie within 24.0 ps of their
 mean, and the port skew is at most 19.9 ps against the sign-off's 33.6 ps.

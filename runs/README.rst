@@ -81,6 +81,21 @@ Record                              What it decided
                                     repair closing the ends within reach,
                                     threshold recovery after the route: placed
                                     +9.3 ps, routed -31.0 ps, SLVT 22.0%
+:doc:`slice-route-18`               the 2:1 outline, the scripted ECO on
+                                    the routed slice with the tiles' clock
+                                    pins balanced, threshold recovery that
+                                    spares the clock tree
+:doc:`slice-route-19`               the layout that the slice's figures come
+                                    from, and its whole sign-off
+                                    ``signoff-slice-10``
+:doc:`slice-ir-20`                  where the sign-off's drop at the slice
+                                    comes from; the drop row a tool item, and
+                                    ``make check-ir-slice`` in its stead
+:doc:`fresh-clone-1`                ``make all``, ``make handoff`` and ``make
+                                    signoff`` from a fresh clone
+:doc:`slice-cts-21`                 the builder's clock tree against the
+                                    plan; scripted trunks tried and not kept
+                                    (``slice-cts-22``)
 =================================== ===========================================
 
 ``slice-synth-1`` is the first synthesis of the slice with the tiles and the

@@ -63,3 +63,5 @@ slice-route-16,2026-12-25,4e628e7+,bfc_slice,route,-34.7,-1393.6,35.6,,0,,
 slice-route-17,2026-12-25,32f2cdf+,bfc_slice,route,-31.0,-763.4,30.5,64,0,191638,151792
 slice-route-18,2026-12-25,cef7667,bfc_slice,eco,7.9,0.0,33.7,13,0,190697,148043
 slice-route-19,2026-12-25,cb02547,bfc_slice,eco,3.2,0.0,39.2,27,0,191543,158141
+slice-cts-21,2026-12-26,be98a78+,bfc_slice,cts,-94.5,-332.4,6.0,,,,
+slice-cts-22,2026-12-26,be98a78+,bfc_slice,cts,,,,,,,

@@ -141,7 +141,7 @@ def subtree_sinks(name, children, tree):
     return found
 
 
-def draw(tree, trunk, branch, children, path):
+def draw(tree, trunk, branch, children, path, run):
     x0, y0, x1, y1 = tree["die"]
     scale = 1.6
     width, height = (x1 - x0) * scale, (y1 - y0) * scale
@@ -207,8 +207,9 @@ def draw(tree, trunk, branch, children, path):
     out.append(f'<text x="10" y="{height + 18:.0f}">Red: the clock port, the trunk and the branch point '
                f'({sta_name(branch)}); blue: the other {len(tree["nodes"]) - len(trunk)} buffers and gates, '
                f'drawn straight from cell to cell and wider the more registers lie below;</text>')
+    source = f" Run {run}." if run else ""
     out.append(f'<text x="10" y="{height + 34:.0f}">green: the tiles\' clock pins and the cells that drive '
-               f'them. Grey: tiles; pink: the sensor\'s keep-out.</text>')
+               f'them. Grey: tiles; pink: the sensor\'s keep-out.{source}</text>')
     out.append("</svg>")
     Path(path).write_text("\n".join(out) + "\n")
 
@@ -219,6 +220,7 @@ def main():
     parser.add_argument("--clocks", required=True, help="clock report of the slice")
     parser.add_argument("--block-clocks", required=True, help="clock report of the tile")
     parser.add_argument("--svg", help="drawing of the tree to write")
+    parser.add_argument("--run", default="", help="name of the run, for the drawing's caption")
     args = parser.parse_args()
 
     try:
@@ -344,7 +346,7 @@ def main():
                    f"({share}); launch and capture paths of {p['launch_depth']} and {p['capture_depth']} cells")
 
     if args.svg:
-        draw(tree, trunk, branch, children, args.svg)
+        draw(tree, trunk, branch, children, args.svg, args.run)
         item(None, f"drawing {args.svg}")
     print("PASS clock tree" if ok else "FAIL clock tree")
     return 0 if ok else 1

@@ -119,6 +119,8 @@ $(SLICE)/flat_slow_shift.rpt $(SLICE)/flat_fast_shift.rpt: $(SLICE)/flat_%_shift
 # sensor's keep-out), with its insertion delay, the balance of its branches,
 # the part of the tree that the worst setup paths share, and a drawing.
 SLICE_CLOCK_PATHS ?= 200
+# the run that built the layout, named in the drawing (make SLICE_RUN_NAME=...)
+SLICE_RUN_NAME ?=
 $(SLICE)/final_clock_tree.rpt: $(SLICE_FINAL_DB) $(SLICE)/final_slow.spef flow/bfc_slice/clock_tree.tcl
 	CLOCK_LIBS="$(SLICE_SLOW_LIBS) $(TILE_VIEWS)/bfc_tile_ss.lib views/thermal_sensor_ss.lib" CLOCK_NAME=clk_core \
 	CLOCK_PATHS=$(SLICE_CLOCK_PATHS) SENSOR_HALO=4 LAYOUT_DB=$(SLICE_FINAL_DB) \
@@ -131,4 +133,4 @@ check-clock-tree:
 	-$(call CLOCK_REPORT,$(SLICE_FINAL_DB),$(SLICE)/final_clocks.rpt)
 	-$(call CLOCK_REPORT,$(TILE_FINAL_DB),$(TILE)/final_clocks.rpt)
 	python3 scripts/check_clock_tree.py $(SLICE)/final_clock_tree.rpt --clocks $(SLICE)/final_clocks.rpt \
-	  --block-clocks $(TILE)/final_clocks.rpt --svg $(SLICE)/clock_tree.svg
+	  --block-clocks $(TILE)/final_clocks.rpt --svg $(SLICE)/clock_tree.svg --run "$(SLICE_RUN_NAME)"
