@@ -88,7 +88,9 @@ First review
        branch point just north of the keep-out.
      - ``make check-floorplan`` and ``make check-targets`` on
        ``slice-route-19``: sensor 16.0 um from the die centre, no cell in the
-       halo, no other net below M7 in the keep-out
+       halo, no other net below M7 in the keep-out; ``make check-clock-tree``
+       on ``slice-route-19``: the clock's branch point 0.2 um north of the
+       keep-out, over it in x
    * - DR-9
      - low
      - 5,300 + 7,725 um2 at 63% needs 20,675 um2, and 200 x 100 um gives 65%.
