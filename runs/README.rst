@@ -93,6 +93,9 @@ Record                              What it decided
                                     ``make check-ir-slice`` in its stead
 :doc:`fresh-clone-1`                ``make all``, ``make handoff`` and ``make
                                     signoff`` from a fresh clone
+:doc:`fresh-clone-2`                the same from a commit with the current
+                                    record: the same verdicts as the main
+                                    checkout's whole runs
 :doc:`slice-cts-21`                 the builder's clock tree against the
                                     plan; scripted trunks tried and not kept
                                     (``slice-cts-22``)
