@@ -50,7 +50,8 @@ check-targets-slice:
 	-$(call CLOCK_REPORT,$(SLICE_FINAL_DB),$(SLICE)/final_clocks.rpt)
 	python3 scripts/check_targets.py bfc_slice --placed $(SLICE)/placed.def --routed $(SLICE)/final.def \
 	  --clocks $(SLICE)/final_clocks.rpt --block-clocks bfc_tile $(TILE)/final_clocks.rpt \
-	  --ir $(SLICE)/final_ir.rpt --ir $(BUILD)/signoff/bfc_slice/report.json --ir $(SLICE)/placed_ir.rpt
+	  --ir $(SLICE)/final_ir.rpt --ir $(BUILD)/signoff/bfc_slice/report.json \
+	  --ir $(BUILD)/signoff/ci/bfc_slice.ir/report.json --ir $(SLICE)/placed_ir.rpt
 
 # Slice design-rule markers inside the tiles' SRAMs
 # The kit's SRAMs have no layout, and the sign-off checks the tile's empty

@@ -74,6 +74,11 @@ later function-slice signoff run signoff/bfc_slice.toml --only lock,design,bench
 step flow make all
 collect function-tile function-slice
 step slice-timing make final-slice flat-timing flat-timing-shift
+# The sign-off's own drop check on the routed slice, beside the steps below.
+# Its VDD and VSS figures are the tool item of signoff/pending (the command
+# then says OPEN and exits 0); its VDDS figure serves the target checks.
+# About 40 minutes and 9 GB on one thread.
+later ir-signoff signoff run signoff/bfc_slice.toml --only ir --out build/signoff/ci/bfc_slice.ir
 step early-tile signoff run signoff/bfc_tile.toml --early build/bfc_tile/placed.def --out build/signoff/ci/bfc_tile.early
 step early-slice signoff run signoff/bfc_slice.toml --early build/bfc_slice/placed.def --out build/signoff/ci/bfc_slice.early
 step floorplan make check-floorplan
@@ -110,7 +115,8 @@ step handoff-test python3 -m pytest -q tests/test_check_handoff.py tests/test_le
 # targets that the sign-off leaves out, on the routed levels; the tests read
 # the placed levels too
 step target-check-test python3 -m pytest -q tests/test_check_targets.py tests/test_check_drc_sram.py tests/test_check_bumps.py
-miss targets make -k check-targets
+collect ir-signoff
+step targets make -k check-targets
 
 # the slice's clock tree against the plan: trunk, branch point and balance
 step clock-tree make check-clock-tree
