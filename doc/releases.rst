@@ -40,8 +40,9 @@ serve this design, each with an own check standing in that passes:
 The command's release bars (``signoff run --release``) allow no open row, so
 the slice does not meet them; that run was not made. The fresh clone ran
 from commit ``02106c3``; the commits from there to the tag add the clock
-tree check, its tests and CI step, records and documents, and change no
-file that the layout, the views or the sign-off read.
+tree check and its tests, change CI's steps and its installation of pytest,
+and add records and documents. They change no file that the layout, the
+views or the sign-off read.
 
 Exit criteria
 -------------
