@@ -44,6 +44,14 @@ tree check and its tests, change CI's steps and its installation of pytest,
 and add records and documents. They change no file that the layout, the
 views or the sign-off read.
 
+CI
+--
+
+``make ci`` through ``.ci/run`` in a fresh clone of commit ``db6255d``, with
+an empty build folder, a new home folder and only ``PATH`` in its
+environment, on this machine: 25 steps passed, none failed and no listed
+miss, in 68.5 minutes. The commits after it change only this file.
+
 Exit criteria
 -------------
 
