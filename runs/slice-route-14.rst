@@ -38,7 +38,7 @@ VDDS     1.14%                            0.90%
 
 The tiles' nodes read under 0.1 mV. What is left is the sensor's VSS: the
 sensor's grid cuts the core grid out of the keep-out on M7 to M9, and its two
-VSS straps on M7 reached the core grid only where laypnr had lengthened one
+VSS straps on M7 reached the core grid only where the grid tool had lengthened one
 of them to the next M8 strap, about 28 um of a 0.544 um M7 strap.
 
 slice-route-15: VSS bridges over the sensor

@@ -48,7 +48,7 @@ puts [format "Sensor keep-out (%.3f %.3f) (%.3f %.3f) on M1 to M6, M4 open in fr
 
 # VSS bridges over the sensor on M8
 # The sensor's grid cuts the core grid out of the keep-out on M7 to M9, and
-# its VSS straps on M7 reached the core grid only where laypnr lengthened one
+# its VSS straps on M7 reached the core grid only where the grid tool lengthened one
 # of them to the next M8 strap: the sign-off's drop analysis then read
 # 32.8 mV on VSS at the sensor, 4.7% against 2% (runs/slice-route-14). Each
 # core VSS strap on M8 that the cut interrupts over the sensor's VSS straps
