@@ -41,8 +41,9 @@ The command's release bars (``signoff run --release``) allow no open row, so
 the slice does not meet them; that run was not made. The fresh clone ran
 from commit ``02106c3``; the commits from there to the tag add the clock
 tree check and its tests, change CI's steps and its installation of pytest,
-and add records and documents. They change no file that the layout, the
-views or the sign-off read.
+and add records and documents; in the one file of the layout that they
+touch, the slice's keep-out script, they change one comment. Nothing that
+the layout, the views or the sign-off compute from has changed.
 
 CI
 --
@@ -50,7 +51,8 @@ CI
 ``make ci`` through ``.ci/run`` in a fresh clone of commit ``db6255d``, with
 an empty build folder, a new home folder and only ``PATH`` in its
 environment, on this machine: 25 steps passed, none failed and no listed
-miss, in 68.5 minutes. The commits after it change only this file.
+miss, in 68.5 minutes. The commits after it change only this file and the
+two comments above.
 
 Exit criteria
 -------------
