@@ -73,8 +73,9 @@ Resets
 ``rst_core_n`` and ``rst_fabric_n`` are asynchronous, active low, and each
 feeds its own two-flop synchronizer in the slice. The chip must hold
 ``rst_core_n`` low for at least 8 ``clk_core`` cycles (5.4 ns) and
-``rst_fabric_n`` for at least 4 ``clk_fabric`` cycles (8 ns), with the clocks
-running; the two may come in any order. After a core reset ``key_ready``
+``rst_fabric_n`` for at least 6 ``clk_fabric`` cycles plus 3 ``clk_core``
+cycles (14.02 ns at the rated clocks), with the clocks running. The clocks may
+run in any ratio, and the two resets may come in any order. After a core reset ``key_ready``
 stays low for about 260 ``clk_core`` cycles while the banks clear their
 SRAMs. The specification says what each reset does alone.
 

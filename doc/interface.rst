@@ -124,7 +124,8 @@ STATUS
   It is 0 during a core reset.
 * clear_done: every bank has finished its clear since the last core reset. It
   is 0 during a core reset and for about 260 ``clk_core`` cycles after it.
-* cmd_busy: a command is in flight (``req`` or the synchronized ``ack``).
+* cmd_busy: a command is in flight, from the ``TABLE_CMD`` write to the end
+  of its handshake, four ``clk_fabric`` edges after ``ack`` is seen low.
 * temp_alarm: the alarm register.
 * code_seen: a valid reading has arrived since the last fabric reset.
 
@@ -149,8 +150,11 @@ A write to ``TABLE_CMD`` with ``start`` set starts a command. A write with
 ``TABLE_WDATA1`` for the filter SRAM, and ``TABLE_WDATA0`` for a first-tier word.
 A read command loads ``TABLE_RDATA`` with the 32-bit part when it completes.
 Software polls ``STATUS.cmd_busy``. A command completes within 60 ``clk_core``
-cycles plus six ``clk_fabric`` cycles once every bank is cleared, and waits
-for the clear otherwise.
+cycles plus ten ``clk_fabric`` cycles once every bank is cleared, and waits
+for the clear otherwise. A core reset during a command makes it run again
+after the clear, so a command for which ``STATUS`` has shown core_up or
+clear_done at 0 while ``cmd_busy`` was set has taken effect after the clear
+once ``cmd_busy`` reads 0.
 
 Alarm
 -----

@@ -61,8 +61,9 @@ Clock          Period   Domain                                          Reset
                         interface, sensor and alarm
 ============== ======== ============================================== ==============
 
-The two clocks are asynchronous. Only the command handshake, its data and two
-status bits cross between them (see `Register block and table access`_).
+The two clocks are asynchronous and may run in any ratio up to their rated
+frequencies. Only the command handshake, its data and two status bits cross
+between them (see `Register block and table access`_).
 
 Both reset pins are active low and asynchronous to everything. Each passes
 through a plain two-flop synchronizer in its own domain, so the internal reset
@@ -90,14 +91,23 @@ Reset            Minimum low time          What it must cover
                                            every register, and settling of the
                                            fabric-to-core request synchronizer, with
                                            margin
-``rst_fabric_n`` 4 ``clk_fabric`` cycles   2 synchronizer edges, 1 edge of reset, and
-                 (8 ns)                    settling of the three core-to-fabric
-                                           synchronizers (``ack``, core_up,
-                                           clear_done), which are not reset
+``rst_fabric_n`` 6 ``clk_fabric`` cycles   4 edges to lower ``req`` (2 synchronizer
+                 plus 3 ``clk_core``       edges, 1 of uncertainty, 1 edge of reset),
+                 cycles (14.02 ns)         3 ``clk_core`` edges for the core's ``req``
+                                           synchronizer (1 of uncertainty), and 4
+                                           ``clk_fabric`` edges for an ``ack`` raised
+                                           at the last of them to reach the fabric
+                                           side (1 of uncertainty), less the 2 edges
+                                           by which the internal reset outlasts the pin
 ================ ========================= ============================================
 
-A shorter pulse is outside this specification. The two resets may be asserted
-in any order and may overlap in any way.
+The fabric reset's minimum covers a command in flight. When the reset lowers
+``req``, the core may still capture a command or raise ``ack`` until it sees
+``req`` low. Both must be over before software can write the command
+registers again, and that ``ack`` must already show in ``cmd_busy`` when the
+reset ends, so that ``cmd_busy`` never rises again without a command. A
+shorter pulse is outside this specification. The two resets may be asserted in
+any order and may overlap in any way.
 
 What a reset does
 -----------------
@@ -113,9 +123,19 @@ correct result in order, if that result reaches the output register before the
 reset does, or is discarded. After the output register has been reset no
 ``res_valid`` is driven until the result of the first key accepted after the
 reset. The table contents are lost. A table
-command that the fabric side has issued and whose completion it has not yet
-seen is executed again once the clear has finished, as issued, and then
-completes. The fabric side, the register values and the alarm are not changed.
+command that the fabric side has issued and whose end it has not yet reached
+is executed again once the clear has finished, as issued, and then completes.
+A command ends four ``clk_fabric`` edges after the fabric sees ``ack`` low
+(see `Register block and table access`_), so every command whose ``ack`` the
+fabric had not seen low when the reset reached the core (the third
+``clk_core`` edge after ``rst_core_n`` falls) is executed again, and so is one
+that a reset reaches up to about three ``clk_fabric`` cycles later. In terms of
+``STATUS``, a command for which a read shows core_up or clear_done at 0 while
+``cmd_busy`` is 1 is executed after the clear, and ``cmd_busy`` clears only
+after that. Once ``cmd_busy`` reads 0 the command has ended, and a later core
+reset erases its effect with the rest of the table. A fabric reset in between
+takes precedence (below). The fabric side, the register values and the alarm
+are not changed.
 
 A fabric reset alone returns the register block, the sensor interface and the
 sensor to their reset values, except for the command registers (``TABLE_ADDR``,
@@ -447,11 +467,20 @@ crosses to ``clk_core`` by a four-phase request and acknowledge handshake.
    It then raises ``ack``.
 4. The fabric synchronizes ``ack``. On seeing it high it captures the read data
    into ``TABLE_RDATA`` and lowers ``req``.
-5. The core lowers ``ack`` on seeing ``req`` low. The command is finished when
-   the fabric sees ``ack`` low.
+5. The core lowers ``ack`` on seeing ``req`` low. The fabric sees ``ack`` low
+   and waits three more ``clk_fabric`` cycles, and the command ends at the
+   fourth edge.
+6. If the fabric sees core_up or clear_done low at any edge from the one at
+   which it lowers ``req`` to the end, the core has been reset and its banks
+   erased, or the reset itself ended ``ack``. The fabric then raises ``req``
+   again as soon as it sees ``ack`` low, and the command runs from step 2 once
+   the banks are cleared. A read loads ``TABLE_RDATA`` again when it ends.
 
-``STATUS.cmd_busy`` is ``req`` or the synchronized ``ack``. While it is set,
-writes to ``TABLE_ADDR``, ``TABLE_WDATA0`` to ``TABLE_WDATA3`` and
+The wait in step 5 lets a core reset that reached the core before the fabric
+saw ``ack`` low show through the core_up synchronizer, allowing one edge of
+uncertainty. ``STATUS.cmd_busy`` is set from the start of a command to its
+end, so it is ``req``, the synchronized ``ack`` or the wait of step 5. While
+it is set, writes to ``TABLE_ADDR``, ``TABLE_WDATA0`` to ``TABLE_WDATA3`` and
 ``TABLE_CMD`` get an ERROR response and change nothing. The command registers
 are not reset, and the ``ack`` synchronizer is not reset, so after a fabric
 reset ``cmd_busy`` stays set while the core still holds ``ack`` high.

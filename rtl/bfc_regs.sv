@@ -2,8 +2,11 @@
 // the fabric half of the table command handshake. Read data is registered at
 // the end of the address phase and writes land at the end of the data phase,
 // so a read is served from the value that the write ahead of it is storing.
-// A table command raises req, which falls when the synchronized ack is seen,
-// and the command registers refuse writes from the start until both are low.
+// A table command raises req, which falls when the synchronized ack is seen.
+// The command ends three cycles after ack is seen low, unless the core is
+// seen in reset or clearing from the fall of req to that end: then req rises
+// again and the core executes the command afresh once its banks are cleared.
+// The command registers refuse writes from the start until the command ends.
 module bfc_regs
   import bfc_pkg::*;
 (
@@ -58,9 +61,18 @@ module bfc_regs
   localparam logic [9:0]  THRESHOLD = 10'h244;
   localparam logic [2:0]  WORD_SIZE = 3'b010;
 
+  // Cycles that the command stays busy after ack is seen low. A core reset
+  // that reaches the core before that edge is seen here at most three
+  // cycles after it, allowing one cycle of uncertainty in the synchronizer.
+  localparam int SETTLE_CYCLES = 3;
+
   logic       ack_seen;
   logic       core_up_seen;
   logic       clear_done_seen;
+  logic       core_down;
+  logic       acked;
+  logic       redo;
+  logic [1:0] settle;
 
   logic [9:0] word;
   logic       access;
@@ -143,7 +155,10 @@ module bfc_regs
   // A start in its data phase already counts as busy, so that no command
   // register changes after req has risen.
   assign start = write_table_cmd & ahb_hwdata[0];
-  assign busy  = command_request | ack_seen | start;
+  assign busy  = command_request | ack_seen | acked | start;
+
+  // the core is in reset or clearing its banks, as seen from this side
+  assign core_down = ~core_up_seen | ~clear_done_seen;
 
   assign refused  = (ahb_hsize != WORD_SIZE) | ~mapped | (ahb_hwrite & command_target & busy);
   assign write_ok = access & ahb_hwrite & ~refused;
@@ -211,6 +226,9 @@ module bfc_regs
       write_table_cmd  <= 1'b0;
       write_threshold  <= 1'b0;
       command_request  <= 1'b0;
+      acked            <= 1'b0;
+      redo             <= 1'b0;
+      settle           <= '0;
       table_rdata      <= '0;
       sensor_enable    <= 1'b1;
       alarm_threshold  <= THRESHOLD;
@@ -233,13 +251,36 @@ module bfc_regs
       write_table_cmd  <= write_ok & hit_table_cmd;
       write_threshold  <= write_ok & hit_threshold;
 
+      // req falls on the synchronized ack. A core reset clears the core's
+      // ack and the clear erases the table, so a core seen in reset or
+      // clearing from here to the end of the settle window raises req
+      // again, once ack is seen low, and the command runs afresh.
       if (start) begin
         command_request <= 1'b1;
       end
       else if (command_request && ack_seen) begin
         command_request <= 1'b0;
+        acked           <= 1'b1;
+        redo            <= core_down;
+        settle          <= 2'(SETTLE_CYCLES);
         if (!command_write) begin
           table_rdata <= command_read_data;
+        end
+      end
+      else if (acked) begin
+        if (ack_seen) begin
+          redo <= redo | core_down;
+        end
+        else if (redo || core_down) begin
+          command_request <= 1'b1;
+          acked           <= 1'b0;
+          redo            <= 1'b0;
+        end
+        else if (settle == '0) begin
+          acked <= 1'b0;
+        end
+        else begin
+          settle <= settle - 1'b1;
         end
       end
 
@@ -291,5 +332,10 @@ module bfc_regs
 
   request_held_until_ack : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     command_request && !ack_seen |=> command_request);
+
+  // a command seen to meet a core reset or clear after req fell never ends
+  // without req rising again
+  no_end_across_core_reset : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    acked && (core_down || redo) |=> acked || command_request);
 
 endmodule
