@@ -54,10 +54,11 @@ Keys
 A key is transferred in each cycle in which ``key_valid[l]`` and
 ``key_ready[l]`` are both high. ``key_ready`` is a register and does not
 depend on ``key_valid`` in the same cycle. The source may raise ``key_valid``
-at any time and must hold the key until it is taken. ``key_ready`` is low from
-the first cycle of a core reset until every bank has finished its clear, about
-260 cycles after the reset ends, and low while the lane's twelve credits are
-used (see the specification).
+at any time and must hold the key until it is taken. ``key_ready`` falls at
+the third ``clk_core`` edge after ``rst_core_n`` falls, one edge before the
+input register is reset, and stays low until every bank has finished its
+clear, about 260 cycles after the reset ends. It is also low while the lane's
+twelve credits are used (see the specification).
 
 Results
 -------
@@ -88,6 +89,12 @@ A transfer gets an ERROR response, and changes nothing, when:
 Writes to read-only registers are ignored with an OKAY response. Reserved bits
 read 0.
 
+Transfers take effect in order. A read returns the value that the write before
+it stored, as it stands at the end of the read's address phase, and a transfer
+after a ``TABLE_CMD`` start sees ``cmd_busy`` set. ``STATUS.temp_alarm`` is
+the alarm register that drives the pin, as it stands at the end of the read's
+address phase.
+
 While the register block is in reset, ``ahb_hreadyout`` is high and
 ``ahb_hresp`` is OKAY, as AHB-Lite requires, and transfers are ignored: a write
 changes nothing and a read returns 0. The master must not start a transfer
@@ -112,7 +119,8 @@ Offset      Name                  Type  Reset           Fields
 ``0x01C``   ``TABLE_WDATA2``      RW    not reset       word bits 95:64
 ``0x020``   ``TABLE_WDATA3``      RW    not reset       word bits 127:96
 ``0x024``   ``TABLE_CMD``         RW    not reset       ``[0]`` start (reads 0), ``[1]`` write (1) or read (0)
-``0x028``   ``TABLE_RDATA``       RO    ``0x0``         read data of the last completed read
+``0x028``   ``TABLE_RDATA``       RO    ``0x0``         read data of the last read, loaded while cmd_busy is
+                                                        still set, valid once it clears
 ``0x030``   ``SENSOR_CODE``       RO    ``0x0``         ``[9:0]`` last valid code
 ``0x034``   ``ALARM_THRESHOLD``   RW    ``0x244``       ``[9:0]`` threshold code
 =========== ===================== ===== =============== =====================================================
@@ -120,14 +128,18 @@ Offset      Name                  Type  Reset           Fields
 STATUS
 ------
 
-* core_up: the core domain is out of reset (synchronized into ``clk_fabric``).
-  It is 0 during a core reset.
+* core_up: the core domain is out of reset. It is 0 during a core reset.
 * clear_done: every bank has finished its clear since the last core reset. It
   is 0 during a core reset and for about 260 ``clk_core`` cycles after it.
 * cmd_busy: a command is in flight, from the ``TABLE_CMD`` write to the end
   of its handshake, four ``clk_fabric`` edges after ``ack`` is seen low.
 * temp_alarm: the alarm register.
 * code_seen: a valid reading has arrived since the last fabric reset.
+
+core_up follows the core's internal reset, three ``clk_core`` edges after each
+edge of ``rst_core_n``. clear_done falls one ``clk_core`` edge after core_up,
+and rises one edge before ``key_ready``. Both reach ``STATUS`` through two-flop
+synchronizers, within three ``clk_fabric`` cycles.
 
 Table commands
 --------------
@@ -148,7 +160,9 @@ A write to ``TABLE_CMD`` with ``start`` set starts a command. A write with
 ``start`` clear does nothing. A write command writes the whole word:
 ``TABLE_WDATA0`` to ``TABLE_WDATA3`` for a bucket SRAM, ``TABLE_WDATA0`` and
 ``TABLE_WDATA1`` for the filter SRAM, and ``TABLE_WDATA0`` for a first-tier word.
-A read command loads ``TABLE_RDATA`` with the 32-bit part when it completes.
+A read command loads ``TABLE_RDATA`` with the 32-bit part while ``cmd_busy``
+is still set, when the fabric sees ``ack`` high, and the value is valid once
+``cmd_busy`` clears.
 Software polls ``STATUS.cmd_busy``. A command completes within 60 ``clk_core``
 cycles plus ten ``clk_fabric`` cycles once every bank is cleared, and waits
 for the clear otherwise. A core reset during a command makes it run again

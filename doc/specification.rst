@@ -140,7 +140,8 @@ are not changed.
 A fabric reset alone returns the register block, the sensor interface and the
 sensor to their reset values, except for the command registers (``TABLE_ADDR``,
 ``TABLE_WDATA0`` to ``TABLE_WDATA3`` and ``TABLE_CMD``), which are never reset.
-``temp_alarm`` is asserted from the first edge of the reset. A command that the
+``temp_alarm`` is set at the third ``clk_fabric`` edge after ``rst_fabric_n``
+falls (two synchronizer edges, then the alarm register). A command that the
 core has already captured is completed by the core as issued, but without an
 acknowledge, because the core saw ``req`` fall before it finished. A command
 that software issues after the reset is captured only once the core has
@@ -537,8 +538,9 @@ Lookup and SRAM write on one word            ordered by bank grant: granted befo
 Lookup and first-tier write on one word      ordered by edge: a test registered at
                                              or before the edge that loads the word
                                              sees the old word
-Keys accepted before ``TABLE_CMD`` is        see the old word, provided their
-written                                      results have left before the write
+Keys accepted before ``TABLE_CMD`` is        first-tier word: see the old word.
+written                                      SRAM word: ordered by bank grant (row
+                                             above)
 Keys accepted after ``cmd_busy`` has cleared see the new word
 Lanes and the table engine on one bank       round robin, one grant a cycle
 Both entries of a bucket match               entry 0 wins
@@ -550,9 +552,11 @@ Thermal sensor
 ``thermal_sensor`` is the analog team's 40 x 40 um black box on ``clk_fabric``.
 While ``rst_n`` is high and ``enable`` is high it converts continuously and
 pulses ``code_valid`` for one cycle with a new ``code`` every 64 ``clk_fabric``
-cycles. ``code`` holds its value between pulses. The code reads the die
-temperature as ``T = code / 4 - 40`` degrees C. While ``rst_n`` is low,
-``code_valid`` is 0.
+cycles. The first ``code_valid`` comes at the 64th ``clk_fabric`` edge at
+which ``rst_n`` and ``enable`` are both high, and ``SENSOR_CODE`` and
+``STATUS.code_seen`` follow one edge later. ``code`` holds its value between
+pulses. The code reads the die temperature as ``T = code / 4 - 40`` degrees
+C. While ``rst_n`` is low, ``code_valid`` is 0.
 
 The sensor interface registers ``code`` in ``SENSOR_CODE`` when ``code_valid``
 is set, and sets ``STATUS.code_seen``. The alarm register is set by a fabric
