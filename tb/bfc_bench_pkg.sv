@@ -71,9 +71,10 @@ package bfc_bench_pkg;
   // issue, which is LATENCY - ISSUE_EDGE - 3 cycles before its result.
   localparam int CREDIT_TAIL = LATENCY - ISSUE_EDGE - 3;
 
-  // minimum reset lengths
-  localparam int CORE_RESET_CYCLES   = 8;
-  localparam int FABRIC_RESET_CYCLES = 4;
+  // minimum reset lengths, the fabric reset's in cycles of both clocks
+  localparam int CORE_RESET_CYCLES          = 8;
+  localparam int FABRIC_RESET_FABRIC_CYCLES = 6;
+  localparam int FABRIC_RESET_CORE_CYCLES   = 3;
 
   // bound on a table command once every bank is cleared
   localparam int COMMAND_CORE_CYCLES   = 60;

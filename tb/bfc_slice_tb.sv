@@ -49,6 +49,11 @@ module bfc_slice_tb;
     end
   end
 
+  // minimum low time of rst_fabric_n at this run's clocks
+  function automatic realtime fabric_reset_time();
+    return real'(FABRIC_RESET_FABRIC_CYCLES) * fabric_period + real'(FABRIC_RESET_CORE_CYCLES) * core_period;
+  endfunction
+
   // ports
   logic                       rst_core_n   = 1'b0;
   logic                       rst_fabric_n = 1'b0;
@@ -748,6 +753,7 @@ module bfc_slice_tb;
 
   // command in flight
   logic [31:0]         last_status           = '0;
+  realtime             fabric_reset_fall     = 0.0;
   int                  command_resets_before = 0;
   realtime             command_start_time    = 0.0;
   bit                  command_is_write      = 1'b0;
@@ -1070,10 +1076,16 @@ module bfc_slice_tb;
       hold_core_reset(cycles);
     endtask
 
-    static task automatic fabric_reset_pulse(input int cycles);
+    static function automatic void begin_fabric_reset();
+      rst_fabric_n      = 1'b0;
+      fabric_reset_fall = $realtime;
+    endfunction
+
+    // pulse of the minimum length
+    static task automatic fabric_reset_pulse();
       @(negedge clk_fabric);
-      rst_fabric_n = 1'b0;
-      hold_fabric_reset(cycles);
+      begin_fabric_reset();
+      hold_fabric_reset();
     endtask
 
     static task automatic wait_clear_done();
@@ -1116,9 +1128,12 @@ module bfc_slice_tb;
       rst_core_n = 1'b1;
     endtask
 
-    static task automatic hold_fabric_reset(input int cycles);
-      repeat (cycles) @(posedge clk_fabric);
-      @(negedge clk_fabric);
+    // The fabric reset's minimum is no whole number of either clock's cycles,
+    // so the pin rises between edges, the minimum after it fell.
+    static task automatic hold_fabric_reset();
+      realtime release_time;
+      release_time = fabric_reset_fall + fabric_reset_time();
+      if (release_time > $realtime) #(release_time - $realtime);
       rst_fabric_n = 1'b1;
     endtask
 
@@ -1699,7 +1714,7 @@ module bfc_slice_tb;
 
       // fabric reset in mid-traffic
       expect_ready_high = 1'b1;
-      fabric_reset_pulse(FABRIC_RESET_CYCLES);
+      fabric_reset_pulse();
       fabric_cycles(1);
       ahb_read(REG_STATUS, status);
       check_fabric_defaults(status, "mid-traffic");
@@ -1734,7 +1749,7 @@ module bfc_slice_tb;
           align_fabric(real'(phase) / 3.0);
           command_issue(1'b1, tile, mem, row, new_word);
           fabric_cycles(start);
-          fabric_reset_pulse(FABRIC_RESET_CYCLES);
+          fabric_reset_pulse();
           fabric_cycles(1);
           ahb_read(REG_STATUS, status);
           check_fabric_defaults(status, $sformatf("reset %0d cycles into a command", start));
@@ -1792,12 +1807,12 @@ module bfc_slice_tb;
       // both at minimum length
       ahb_write(REG_ALARM_THRESHOLD, 32'h100);
       @(negedge clk_core);
-      rst_core_n   = 1'b0;
-      rst_fabric_n = 1'b0;
+      rst_core_n = 1'b0;
+      begin_fabric_reset();
       core_reset_begins();
       fork
         hold_core_reset(CORE_RESET_CYCLES);
-        hold_fabric_reset(FABRIC_RESET_CYCLES);
+        hold_fabric_reset();
       join
       after_both_resets("both resets together");
 
@@ -1809,23 +1824,24 @@ module bfc_slice_tb;
       core_reset_begins();
       start_cycle = core_cycle;
       @(negedge clk_fabric);
-      rst_fabric_n = 1'b0;
+      begin_fabric_reset();
       while (core_cycle < start_cycle + CORE_RESET_CYCLES) @(negedge clk_core);
       rst_core_n = 1'b1;
-      hold_fabric_reset(FABRIC_RESET_CYCLES);
+      hold_fabric_reset();
       after_both_resets("core reset first");
 
-      // fabric reset first
+      // fabric reset first, and over first
       core_cycles(30);
       ahb_write(REG_ALARM_THRESHOLD, 32'h3FF);
       @(negedge clk_fabric);
-      rst_fabric_n = 1'b0;
+      begin_fabric_reset();
       @(posedge clk_fabric);
       @(negedge clk_core);
       rst_core_n = 1'b0;
       core_reset_begins();
       start_cycle = core_cycle;
-      hold_fabric_reset(FABRIC_RESET_CYCLES - 1);
+      hold_fabric_reset();
+      core_cycles(CORE_RESET_CYCLES / 2);
       while (core_cycle < start_cycle + 2 * CORE_RESET_CYCLES) @(negedge clk_core);
       rst_core_n = 1'b1;
       after_both_resets("fabric reset first");
@@ -1840,7 +1856,7 @@ module bfc_slice_tb;
       command_registers(tile, 6, 21, 0, 1'b1, new_word);
       command_issue(1'b1, tile, 6, 21, new_word);
       fabric_cycles(3);
-      fabric_reset_pulse(FABRIC_RESET_CYCLES);
+      fabric_reset_pulse();
       fabric_cycles(1);
       ahb_read(REG_STATUS, last_status);
       if (last_status[STATUS_CMD_BUSY] || last_status[STATUS_CLEAR_DONE]) begin
@@ -1988,7 +2004,7 @@ module bfc_slice_tb;
 
       // fabric reset while hot
       alarm_hold = 1'b1;
-      fabric_reset_pulse(FABRIC_RESET_CYCLES);
+      fabric_reset_pulse();
       release_cycle = fabric_cycle;
       fabric_cycles(1);
       ahb_read(REG_STATUS, status);
@@ -2001,7 +2017,7 @@ module bfc_slice_tb;
       sensor_reading(30, 1'b1, 1'b0, "cool after a hot reset");
 
       // fabric reset while cool
-      fabric_reset_pulse(FABRIC_RESET_CYCLES);
+      fabric_reset_pulse();
       release_cycle = fabric_cycle;
       shown_code = '0;
       sensor_reading(30, 1'b1, 1'b0, "cool after reset");
@@ -2016,7 +2032,7 @@ module bfc_slice_tb;
       sensor_reading(20, 1'b1, 1'b1, "scan mode, cool");
       ahb_read(REG_STATUS, status);
       if (status[STATUS_TEMP_ALARM]) fail("STATUS.temp_alarm set by scan_mode");
-      fabric_reset_pulse(FABRIC_RESET_CYCLES);
+      fabric_reset_pulse();
       fabric_cycles(70);
       ahb_expect(REG_ALARM_THRESHOLD, 32'h1AB, "ALARM_THRESHOLD after a reset in scan mode");
       @(negedge clk_fabric);
@@ -2477,8 +2493,8 @@ module bfc_slice_tb;
             @(negedge clk_fabric);
             #(AHB_DRIVE_DELAY);
             repeat (delay) @(negedge clk_fabric);
-            rst_fabric_n = 1'b0;
-            hold_fabric_reset(FABRIC_RESET_CYCLES);
+            begin_fabric_reset();
+            hold_fabric_reset();
           end
         join
         fabric_cycles(1);

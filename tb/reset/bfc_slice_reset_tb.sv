@@ -8,9 +8,13 @@ module bfc_slice_reset_tb;
   localparam real CORE_PERIOD   = 0.672;
   localparam real FABRIC_PERIOD = 2.0;
   localparam int  CORE_CYCLES   = 8;
-  localparam int  FABRIC_CYCLES = 4;
   localparam real RUN_NS        = 700.0;
   localparam int  ERROR_LIMIT   = 20;
+
+  // The fabric reset's minimum counts cycles of both clocks.
+  localparam int  FABRIC_CYCLES      = 6;
+  localparam int  FABRIC_CORE_CYCLES = 3;
+  localparam real FABRIC_RESET_NS    = FABRIC_CYCLES * FABRIC_PERIOD + FABRIC_CORE_CYCLES * CORE_PERIOD;
 
   // clocks
   logic clk_core   = 1'b0;
@@ -110,7 +114,7 @@ module bfc_slice_reset_tb;
   initial begin
     void'($value$plusargs("fabric_start_ns=%f", fabric_start));
     #(fabric_start) rst_fabric_n = 1'b0;
-    #(FABRIC_CYCLES * FABRIC_PERIOD) rst_fabric_n = 1'b1;
+    #(FABRIC_RESET_NS) rst_fabric_n = 1'b1;
     fabric_end  = $realtime;
     fabric_done = 1'b1;
   end
