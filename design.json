@@ -67,7 +67,7 @@
       "+test=conflict",
       "+test=hold_rule",
       "+test=install",
-      "+test=core_reset",
+      "+test=core_reset,command_core_reset",
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=sensor",

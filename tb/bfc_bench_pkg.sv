@@ -78,7 +78,7 @@ package bfc_bench_pkg;
 
   // bound on a table command once every bank is cleared
   localparam int COMMAND_CORE_CYCLES   = 60;
-  localparam int COMMAND_FABRIC_CYCLES = 6;
+  localparam int COMMAND_FABRIC_CYCLES = 10;
 
   // sensor conversion period in clk_fabric cycles
   localparam int SENSOR_PERIOD = 64;

@@ -13,6 +13,10 @@ module bfc_slice_tb;
   localparam int ERROR_LIMIT  = 20;
   localparam int BANK_WAIT    = LANES;
 
+  // last offsets of the core reset sweeps over a command, in clk_core cycles
+  localparam int TIER1_SWEEP_CYCLES = 34;
+  localparam int SRAM_SWEEP_CYCLES  = 44;
+
   // clocks
   logic    clk_core       = 1'b0;
   logic    clk_fabric     = 1'b0;
@@ -694,8 +698,10 @@ module bfc_slice_tb;
   end
 
   // The master runs ahb_list as a pipeline when asked and fills
-  // ahb_responses, one per transfer.
+  // ahb_responses, one per transfer. ahb_stop ends a run early, after the
+  // transfers already on the bus.
   bit ahb_request = 1'b0;
+  bit ahb_stop    = 1'b0;
 
   initial begin : ahb_master
     forever begin
@@ -707,7 +713,7 @@ module bfc_slice_tb;
       issued      = 0;
       data_active = 1'b0;
       ahb_responses.delete();
-      while (issued < ahb_list.size() || data_active) begin
+      while ((issued < ahb_list.size() && !ahb_stop) || data_active) begin
         @(negedge clk_fabric);
         #(AHB_DRIVE_DELAY);
 
@@ -723,7 +729,7 @@ module bfc_slice_tb;
         end
 
         // address phase
-        if (ahb_hreadyout === 1'b1 && issued < ahb_list.size()) begin
+        if (ahb_hreadyout === 1'b1 && issued < ahb_list.size() && !ahb_stop) begin
           data_transfer       = ahb_list[issued];
           ahb_hsel            = data_transfer.sel;
           ahb_htrans          = data_transfer.trans;
@@ -1161,6 +1167,23 @@ module bfc_slice_tb;
         traffic_on[l]  = on;
         traffic_gap[l] = gap;
       end
+    endfunction
+
+    // A test after another in one run starts from an empty pool and table.
+    static function automatic void next_test();
+      for (int l = 0; l < LANES; l++) begin
+        traffic_on[l] = 1'b0;
+        source_queue[l].delete();
+        lane_pool[l].delete();
+      end
+      pool_count        = 0;
+      version_issued    = 0;
+      version_computed  = 0;
+      version_committed = 0;
+      exact_pass_timing = 1'b0;
+      expect_ready_high = 1'b0;
+      alarm_hold        = 1'b0;
+      shadow_clear();
     endfunction
 
     // Puts the fabric clock's next rising edge at the given fraction of a
@@ -2539,6 +2562,222 @@ module bfc_slice_tb;
       wait_drained(3000);
     endtask
 
+    // -------------------------------------------------------------------------
+    // command_core_reset
+    // -------------------------------------------------------------------------
+
+    // Issues the command whose registers are written and drops rst_core_n at
+    // the falling edge of clk_core that ends the offset-th whole clk_core cycle
+    // after the clk_fabric edge that ends TABLE_CMD's data phase. STATUS is
+    // read in every clk_fabric cycle from that data phase until the clear is
+    // over and the command has ended. redone tells whether a read showed
+    // core_up or clear_done at 0 while cmd_busy was 1.
+    static task automatic command_with_core_reset(input bit write, input int offset, input string what,
+                                                  output bit redone);
+      int      reads;
+      int      last_down;
+      int      busy_down;
+      int      end_read;
+      realtime bound;
+      realtime taken;
+      bit      bus_done = 1'b0;
+
+      reads = int'($ceil(real'(offset + CORE_RESET_CYCLES + CLEAR_CYCLES + 2 * COMMAND_CORE_CYCLES) *
+                         core_period / fabric_period)) + 2 * COMMAND_FABRIC_CYCLES;
+      fork
+        begin
+          ahb_queue(1'b1, REG_TABLE_CMD, write ? CMD_WRITE : CMD_READ);
+          repeat (reads) ahb_queue(1'b0, REG_STATUS);
+          ahb_run();
+          bus_done = 1'b1;
+        end
+
+        begin
+          do @(posedge clk_fabric);
+          while (!(ahb_hsel && ahb_htrans == HTRANS_NONSEQ && ahb_hwrite && ahb_haddr == REG_TABLE_CMD));
+          @(posedge clk_fabric);
+          repeat (offset + 1) @(negedge clk_core);
+          rst_core_n = 1'b0;
+          core_reset_begins();
+          hold_core_reset(CORE_RESET_CYCLES);
+        end
+
+        // The reads stop a few cycles after the first one that shows the
+        // command ended after the reset, which leaves time to see cmd_busy
+        // rise again.
+        begin
+          int down_read = -1;
+          int idle_read = -1;
+          int next_read = 1;
+          while (!bus_done && !ahb_stop) begin
+            @(negedge clk_fabric);
+            while (next_read < ahb_responses.size()) begin
+              logic [31:0] status;
+              status = ahb_responses[next_read].rdata;
+              if (!status[STATUS_CORE_UP] || !status[STATUS_CLEAR_DONE]) down_read = next_read;
+              else if (down_read >= 0 && idle_read < 0 && !status[STATUS_CMD_BUSY]) idle_read = next_read;
+              next_read++;
+            end
+            if (idle_read >= 0 && next_read > idle_read + 6) ahb_stop = 1'b1;
+          end
+        end
+      join
+      ahb_stop = 1'b0;
+
+      if (ahb_responses.size() < 2 || ahb_responses[0].error) begin
+        fail($sformatf("%s: TABLE_CMD refused", what));
+        redone = 1'b0;
+        return;
+      end
+
+      // STATUS read i samples at the edge i - 1 cycles after the one that ends
+      // TABLE_CMD's data phase and shows the state that the edge before set.
+      last_down = -1;
+      busy_down = -1;
+      end_read  = -1;
+      for (int i = 1; i < ahb_responses.size(); i++) begin
+        logic [31:0] status;
+        status = ahb_responses[i].rdata;
+        if (ahb_responses[i].error) fail($sformatf("%s: STATUS read %0d refused", what, i));
+        if (ahb_responses[i].time_taken - ahb_responses[i - 1].time_taken > 1.001 * fabric_period) begin
+          fail($sformatf("%s: STATUS read %0d not in the cycle after the one before", what, i));
+        end
+        if (!status[STATUS_CORE_UP] || !status[STATUS_CLEAR_DONE]) begin
+          last_down = i;
+          if (status[STATUS_CMD_BUSY] && busy_down < 0) busy_down = i;
+        end
+        if (end_read < 0 && !status[STATUS_CMD_BUSY]) begin
+          end_read = i;
+          if (i == 1) fail($sformatf("%s: cmd_busy clear in TABLE_CMD's data phase", what));
+        end
+        else if (end_read >= 0 && status[STATUS_CMD_BUSY]) begin
+          fail($sformatf("%s: cmd_busy set again %0d cycles after it cleared", what, i - end_read));
+          end_read = -1;
+        end
+      end
+      redone = (busy_down >= 0);
+
+      if (last_down < 0) fail($sformatf("%s: no STATUS read showed the core reset", what));
+      if (end_read < 0 || last_down == ahb_responses.size() - 1) begin
+        fail($sformatf("%s: STATUS reads ended with cmd_busy set or the clear not over (%0d reads)", what,
+                       ahb_responses.size() - 1));
+        wait_clear_done();
+        wait_command_idle(1'b0, 1'b0, 0.0);
+        return;
+      end
+      if (redone && end_read < last_down) begin
+        fail($sformatf("%s: cmd_busy cleared in STATUS read %0d, before the clear was over (read %0d)", what,
+                       end_read, last_down + 1));
+      end
+
+      // The bound runs from the later of the TABLE_CMD edge and the edge at
+      // which clear_done was seen back to the edge at which cmd_busy fell.
+      bound = real'(COMMAND_CORE_CYCLES) * core_period + real'(COMMAND_FABRIC_CYCLES) * fabric_period;
+      taken = real'(redone ? end_read - last_down - 1 : end_read - 2) * fabric_period;
+      if (taken > bound) begin
+        fail($sformatf("%s: command ended %0.2f ns after the later of TABLE_CMD and clear_done, bound %0.2f ns",
+                       what, taken, bound));
+      end
+    endtask
+
+    // first-tier write, bucket-SRAM write and bucket-SRAM read
+    static function automatic string sweep_name(input int kind);
+      case (kind)
+        0:       return "first-tier write";
+        1:       return "bucket-SRAM write";
+        default: return "bucket-SRAM read";
+      endcase
+    endfunction
+
+    static task automatic run_command_core_reset();
+      logic [127:0] word;
+      logic [127:0] expected;
+      logic [127:0] read_word;
+      logic [31:0]  rdata;
+      string        what;
+      string        outcomes;
+      string        outcome;
+      bit           redone;
+      int           last_offset;
+      int           redone_count;
+      int           ended_count;
+      int           tile;
+      int           mem;
+      int           row;
+      int           part;
+
+      initial_reset();
+
+      for (int kind = 0; kind < 3; kind++) begin
+        last_offset  = (kind == 0) ? TIER1_SWEEP_CYCLES : SRAM_SWEEP_CYCLES;
+        outcomes     = "";
+        redone_count = 0;
+        ended_count  = 0;
+        for (int offset = 0; offset <= last_offset; offset++) begin
+          tile = (offset + 3 * kind) % LANES;
+          mem  = (kind == 0) ? 6 : 1 + (offset + kind) % BUCKET_SRAMS;
+          row  = int'($urandom_range((kind == 0) ? TIER1_WORDS - 1 : 255));
+          part = int'($urandom_range(3));
+          word = changed_word('0, mem);
+          what = $sformatf("%s to tile %0d mem %0d row %0d, reset %0d cycles after TABLE_CMD", sweep_name(kind),
+                           tile, mem, row, offset);
+
+          // The word read is written and read back first. The last read of
+          // that is another part, so that TABLE_RDATA shows whether the
+          // command under test loaded it.
+          if (kind == 2) begin
+            if (word[32*((part+1)%4) +: 32] == word[32*part +: 32]) begin
+              word[32*((part+1)%4) +: 32] = ~word[32*part +: 32];
+            end
+            table_write(tile, mem, row, word);
+            table_read(tile, mem, row, part, rdata);
+            if (rdata !== word[32*part +: 32]) fail($sformatf("%s: word written before reads %08h", what, rdata));
+            table_read(tile, mem, row, (part + 1) % 4, rdata);
+            if (rdata !== word[32*((part+1)%4) +: 32]) fail($sformatf("%s: word written before reads %08h", what, rdata));
+            command_registers(tile, mem, row, part, 1'b0, '0);
+          end
+          else begin
+            command_registers(tile, mem, row, 0, 1'b1, word);
+          end
+
+          command_with_core_reset(kind != 2, offset, what, redone);
+          if (redone) begin
+            outcomes = {outcomes, "R"};
+            outcome  = "run after the clear";
+            redone_count++;
+          end
+          else begin
+            outcomes = {outcomes, "E"};
+            outcome  = "ended before the reset";
+            ended_count++;
+          end
+
+          // a command run after the clear writes its word or reads the cleared one
+          if (kind == 2) begin
+            ahb_read(REG_TABLE_RDATA, rdata);
+            expected = redone ? '0 : 128'(word[32*part +: 32]);
+            if (rdata !== expected[31:0]) begin
+              fail($sformatf("%s: TABLE_RDATA %08h, expected %08h (%s)", what, rdata, expected[31:0], outcome));
+            end
+          end
+          else begin
+            expected = redone ? word : '0;
+            if (redone) shadow_write(tile, mem, row, word);
+            table_read_word(tile, mem, row, read_word);
+            if (read_word !== expected) begin
+              fail($sformatf("%s: word reads %h, expected %h (%s)", what, read_word, expected, outcome));
+            end
+          end
+        end
+
+        $display("%t %s sweep, reset 0 to %0d cycles after TABLE_CMD: %0d run again after the clear, %0d ended before the reset (%s)",
+                 $realtime, sweep_name(kind), last_offset, redone_count, ended_count, outcomes);
+        if (redone_count == 0 || ended_count == 0) begin
+          fail($sformatf("%s sweep did not cross the whole handshake", sweep_name(kind)));
+        end
+      end
+    endtask
+
   endclass
 
   // ---------------------------------------------------------------------------
@@ -2546,6 +2785,7 @@ module bfc_slice_tb;
   // ---------------------------------------------------------------------------
 
   realtime watchdog_ns = 0.0;
+  string   test_list [$];
 
   initial begin
     wait (watchdog_ns > 0.0);
@@ -2569,33 +2809,55 @@ module bfc_slice_tb;
       $display("BENCH FAIL no +test=NAME given");
       $fatal(1, "no test");
     end
-    case (test_name)
-      "workload":     watchdog_ns = 150000.0;
-      "install":      watchdog_ns = 20000.0;
-      "core_reset":   watchdog_ns = 15000.0;
-      "fabric_reset": watchdog_ns = 30000.0;
-      "both_resets":  watchdog_ns = 30000.0;
-      "sensor":       watchdog_ns = 15000.0;
-      "ahb":          watchdog_ns = 15000.0;
-      "first_tier":   watchdog_ns = 60000.0;
-      "abandoned_command": watchdog_ns = 30000.0;
-      default:        watchdog_ns = 60000.0;
-    endcase
-    if ($value$plusargs("watchdog_ns=%f", limit)) watchdog_ns = limit;
-    $display("%t test %s", $realtime, test_name);
+    begin
+      string name = "";
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(name);
+          name = "";
+        end
+        else begin
+          name = {name, test_name.substr(i, i)};
+        end
+      end
+    end
+    limit = 0.0;
+    foreach (test_list[t]) begin
+      case (test_list[t])
+        "workload":           limit += 150000.0;
+        "install":            limit += 20000.0;
+        "core_reset":         limit += 15000.0;
+        "fabric_reset":       limit += 30000.0;
+        "both_resets":        limit += 30000.0;
+        "sensor":             limit += 15000.0;
+        "ahb":                limit += 15000.0;
+        "first_tier":         limit += 60000.0;
+        "abandoned_command":  limit += 30000.0;
+        "command_core_reset": limit += 120000.0;
+        default:              limit += 60000.0;
+      endcase
+    end
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    watchdog_ns = limit;
 
-    case (test_name)
-      "workload", "back_to_back", "conflict", "hold_rule": bench_steps::run_case(test_name);
-      "install":      bench_steps::run_install();
-      "core_reset":   bench_steps::run_core_reset();
-      "fabric_reset": bench_steps::run_fabric_reset();
-      "both_resets":  bench_steps::run_both_resets();
-      "sensor":       bench_steps::run_sensor();
-      "ahb":          bench_steps::run_ahb();
-      "first_tier":   bench_steps::run_first_tier();
-      "abandoned_command": bench_steps::run_abandoned_command();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may name several tests, which then run one after the other.
+    foreach (test_list[t]) begin
+      $display("%t test %s", $realtime, test_list[t]);
+      if (t > 0) bench_steps::next_test();
+      case (test_list[t])
+        "workload", "back_to_back", "conflict", "hold_rule": bench_steps::run_case(test_list[t]);
+        "install":            bench_steps::run_install();
+        "core_reset":         bench_steps::run_core_reset();
+        "fabric_reset":       bench_steps::run_fabric_reset();
+        "both_resets":        bench_steps::run_both_resets();
+        "sensor":             bench_steps::run_sensor();
+        "ahb":                bench_steps::run_ahb();
+        "first_tier":         bench_steps::run_first_tier();
+        "abandoned_command":  bench_steps::run_abandoned_command();
+        "command_core_reset": bench_steps::run_command_core_reset();
+        default:              fail($sformatf("unknown test %s", test_list[t]));
+      endcase
+    end
     finish_test();
   end
 
