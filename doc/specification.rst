@@ -129,7 +129,7 @@ A command ends four ``clk_fabric`` edges after the fabric sees ``ack`` low
 (see `Register block and table access`_), so every command whose ``ack`` the
 fabric had not seen low when the reset reached the core (the third
 ``clk_core`` edge after ``rst_core_n`` falls) is executed again, and so is one
-that a reset reaches up to about three ``clk_fabric`` cycles later. In terms of
+that a reset reaches up to about two ``clk_fabric`` cycles later. In terms of
 ``STATUS``, a command for which a read shows core_up or clear_done at 0 while
 ``cmd_busy`` is 1 is executed after the clear, and ``cmd_busy`` clears only
 after that. Once ``cmd_busy`` reads 0 the command has ended, and a later core
