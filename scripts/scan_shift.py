@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of the placed netlists, and the slice's reset from an unknown state."""
+"""Scan shift simulation of the placed netlists, the slice's reset from an unknown state, and table
+commands across a core reset seen inside the slice."""
 import argparse
 import os
 import re
@@ -405,17 +406,43 @@ def shift(args):
              [f"+chains={table}", f"+margin={args.margin}"], "SCAN SHIFT PASS")
 
 
-def reset(args):
-    out = Path(args.out).resolve()
-    out.mkdir(parents=True, exist_ok=True)
+def slice_files():
+    """The slice's RTL with the models that it runs with."""
     design = ROOT / "rtl"
     files = [design / "bfc_pkg.sv"] + sorted(path for path in design.glob("*.sv")
                                            if path.name not in ("bfc_pkg.sv", "thermal_sensor.sv"))
-    files += [CELL_MODELS / "asap7sc7p5t_SEQ_RVT_TT_220101.v", ROOT / "models/fakeram_256x128.v",
-              ROOT / "models/fakeram_256x64.v", ROOT / "tb/bfc_sensor_env.sv", ROOT / "models/thermal_sensor.sv",
-              ROOT / "tb/reset/bfc_slice_reset_tb.sv"]
+    return files + [CELL_MODELS / "asap7sc7p5t_SEQ_RVT_TT_220101.v", ROOT / "models/fakeram_256x128.v",
+                    ROOT / "models/fakeram_256x64.v", ROOT / "tb/bfc_sensor_env.sv",
+                    ROOT / "models/thermal_sensor.sv"]
+
+
+def reset(args):
+    out = Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    files = slice_files() + [ROOT / "tb/reset/bfc_slice_reset_tb.sv"]
     name = "bfc_slice_reset" + "".join("_" + re.sub(r"\W", "", word) for word in args.plusargs)
     simulate(files, "bfc_slice_reset_tb", out, name, args.seed, args.plusargs, "RESET PASS")
+
+
+SETTLE_KINDS = ["first-tier write", "bucket-SRAM write", "bucket-SRAM read"]
+
+
+def settle(args):
+    out = Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    files = slice_files() + [ROOT / "tb/bfc_bench_pkg.sv", ROOT / "tb/settle/bfc_settle_monitor.sv",
+                             ROOT / "tb/settle/bfc_settle_bind.sv", ROOT / "tb/bfc_slice_tb.sv"]
+    simulate(files, "bfc_slice_tb", out, "command_settle", args.seed, ["+test=command_core_reset"], "SETTLE PASS")
+
+    # the bench's own end and a count line for each kind of the sweep
+    lines = (out / "command_settle.log").read_text().splitlines()
+    if "BENCH PASS" not in lines:
+        raise ScanError(f"the bench did not pass, log {out / 'command_settle.log'}")
+    for kind in SETTLE_KINDS:
+        counts = [line for line in lines if line.startswith(f"settle window {kind}: ")]
+        if len(counts) != 1:
+            raise ScanError(f"{len(counts)} count lines for {kind}, log {out / 'command_settle.log'}")
+        print(counts[0])
 
 
 def main():
@@ -432,9 +459,10 @@ def main():
     shift_parser.add_argument("--margin", type=int, default=64, help="cycles shifted beyond the longest chain")
     reset_parser = commands.add_parser("reset", help="both resets from an unknown state, outputs checked")
     reset_parser.add_argument("plusargs", nargs="*", help="plusargs for the testbench, such as +force_x=temp_alarm")
+    commands.add_parser("settle", help="the bench's command_core_reset, with the handshake watched inside the slice")
     args = parser.parse_args()
     try:
-        shift(args) if args.command == "shift" else reset(args)
+        {"shift": shift, "reset": reset, "settle": settle}[args.command](args)
     except ScanError as error:
         print(f"SCAN CHECK FAILED: {error}")
         return 1
