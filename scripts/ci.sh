@@ -102,6 +102,7 @@ step ir-slice make -j2 check-ir-slice
 # scan shift through every chain, and the reset from an unknown state
 step scan-shift make scan-shift
 step reset-known make reset-known
+step check-settle make check-settle
 step scan-test python3 -m pytest -q tests/test_scan_shift.py
 
 # equivalence of each routed netlist with the RTL
