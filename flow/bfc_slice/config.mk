@@ -67,7 +67,7 @@ export SCAN_SCRIPT = $(COMMON_DIR)/scan.tcl
 # placement and routing layers
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/place_registers.tcl
 export POST_RESIZE_TCL = $(SLICE_DIR)/repair_place.tcl
-export PLACE_DENSITY = 0.40
+export PLACE_DENSITY = 0.32
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 include $(SLICE_DIR)/route.mk

@@ -19,6 +19,13 @@ export SLICE_REPAIR_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 # runs/slice-route-9, no edge short of tracks), which the detailed router
 # clears, so the flow goes on with its congestion.
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_pre.tcl
+# Bins of 20 um whose cells fill more than 35% of them after the repairs get
+# 4 sites of padding on each side of their cells, and the cells are placed
+# again before the detailed route (flow/bfc_slice/grt_post.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_post.tcl
+export SPREAD_BIN_UM = 20
+export SPREAD_BIN_SHARE = 0.35
+export SPREAD_PADDING = 4
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 # Detailed routing is cut off after ROUTE_MINUTES, should it not close, and
 # the database is written before the flow's check for open nets.

@@ -133,7 +133,7 @@ $(SLICE)/cts_%.rpt: $(SLICE_RESULTS)/4_cts.odb flow/common/report_layout.tcl
 	LAYOUT_DB=$< $(SLICE_REPORT) $(PNR_SHELL) flow/common/report_layout.tcl > $@
 
 # global route, antenna repair, detailed route and fill
-SLICE_ROUTE_SCRIPTS = flow/bfc_slice/route.mk flow/bfc_slice/grt_pre.tcl
+SLICE_ROUTE_SCRIPTS = flow/bfc_slice/route.mk flow/bfc_slice/grt_pre.tcl flow/bfc_slice/grt_post.tcl
 
 # The detailed route closes since runs/slice-route-8. Should it not, it stops
 # at the router's deadline and keeps its database, which the flow's check for
