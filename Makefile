@@ -49,6 +49,15 @@ TILE_SDC ?= constraints/bfc_tile_flow.sdc
 SLICE_SDC ?= constraints/bfc_slice_flow.sdc
 
 .DELETE_ON_ERROR:
+
+# A check's report ends with its verdict line, which ends in ": pass" when it
+# passes. The rule that writes a report keeps it whatever the verdict, adding
+# the session's exit code when that is not 0, so that a failed report stays
+# for reading while the target that judges it fails on every run.
+report_verdict = status=0; for report in $(1); do \
+  if tail -n 1 $$report | grep -q ': pass$$'; then tail -n 1 $$report; \
+  else echo "$$report:"; tail -n 2 $$report; status=1; fi; done; exit $$status
+
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile final-tile eco-tile synth-slice clean-tile
 all: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile synth-slice views-tile floorplan-slice \
   place-slice layout-slice

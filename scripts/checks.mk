@@ -108,12 +108,13 @@ check-ir-slice: $(SLICE)/$(SLICE_IR_STEM).rpt
 # mode's constraints alone, as the sign-off times that mode.
 .PHONY: flat-timing-shift
 flat-timing-shift: $(SLICE)/flat_slow_shift.rpt $(SLICE)/flat_fast_shift.rpt
+	@$(call report_verdict,$^)
 $(SLICE)/flat_slow_shift.rpt $(SLICE)/flat_fast_shift.rpt: $(SLICE)/flat_%_shift.rpt: $(SLICE)/final.v \
   $(SLICE)/final_%.spef $(TILE)/final.v $(TILE)/final_%.spef flow/bfc_slice/flat_timing.tcl constraints/bfc_slice_shift.sdc
 	FLAT_LIBS="$(SLICE_CELL_LIBS_$*) $(SRAM_LIBS) views/thermal_sensor_$(SENSOR_CORNER_$*).lib" \
 	TILE_NETLIST=$(TILE)/final.v SLICE_NETLIST=$(SLICE)/final.v TILE_SPEF=$(TILE)/final_$*.spef \
-	SLICE_SPEF=$(SLICE)/final_$*.spef FLAT_SDC=constraints/bfc_slice_shift.sdc CORNER=$* \
-	$(PNR_SHELL) flow/bfc_slice/flat_timing.tcl > $@
+	SLICE_SPEF=$(SLICE)/final_$*.spef FLAT_SDC=constraints/bfc_slice_shift.sdc FLAT_MODE=shift CORNER=$* \
+	$(PNR_SHELL) flow/bfc_slice/flat_timing.tcl > $@ || echo "exit code $$?" >> $@
 
 # The slice's clk_core tree as built, against the plan in doc/floorplan.rst
 # (the trunk down the central channel to a branch point just north of the

@@ -246,12 +246,13 @@ $(SLICE)/final.png: $(SLICE)/final.def
 # flat timing across both levels, with each tile copy's parasitics, one corner a session
 .PHONY: flat-timing
 flat-timing: $(SLICE)/flat_slow.rpt $(SLICE)/flat_fast.rpt
+	@$(call report_verdict,$^)
 $(SLICE)/flat_slow.rpt $(SLICE)/flat_fast.rpt: $(SLICE)/flat_%.rpt: $(SLICE)/final.v $(SLICE)/final_%.spef \
   $(TILE)/final.v $(TILE)/final_%.spef flow/bfc_slice/flat_timing.tcl
 	FLAT_LIBS="$(SLICE_CELL_LIBS_$*) $(SRAM_LIBS) views/thermal_sensor_$(SENSOR_CORNER_$*).lib" \
 	TILE_NETLIST=$(TILE)/final.v SLICE_NETLIST=$(SLICE)/final.v TILE_SPEF=$(TILE)/final_$*.spef \
-	SLICE_SPEF=$(SLICE)/final_$*.spef FLAT_SDC="constraints/bfc_slice_func.sdc $(SLICE_SDC)" CORNER=$* \
-	$(PNR_SHELL) flow/bfc_slice/flat_timing.tcl > $@
+	SLICE_SPEF=$(SLICE)/final_$*.spef FLAT_SDC="constraints/bfc_slice_func.sdc $(SLICE_SDC)" FLAT_MODE=func \
+	CORNER=$* $(PNR_SHELL) flow/bfc_slice/flat_timing.tcl > $@ || echo "exit code $$?" >> $@
 SLICE_CELL_LIBS_slow = $(SLICE_SLOW_LIBS)
 SLICE_CELL_LIBS_fast = $(SLICE_FAST_LIBS)
 SENSOR_CORNER_slow = ss
