@@ -183,6 +183,7 @@ TILE_FINAL_SPEF_ff = $(TILE)/final_fast.spef
 
 final-tile: $(TILE_FINAL_DEF) $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.png $(TILE)/final_slow.rpt \
   $(TILE)/final_fast.rpt $(TILE)/final_route.rpt $(TILE)/final_scan.rpt
+	@$(call report_verdict,$(TILE)/final_route.rpt)
 
 $(TILE_FINAL_DEF): $(TILE_FINAL_DB)
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(PNR_SHELL) flow/common/write_def.tcl
@@ -204,10 +205,10 @@ $(TILE)/final_slow.rpt $(TILE)/final_fast.rpt: $(TILE)/final_%.rpt: $(TILE_FINAL
 
 TILE_ROUTE_DRC_base = $(TILE_FLOW)/reports/asap7/bfc_tile/base/5_route_drc.rpt
 TILE_ROUTE_DRC_eco = $(TILE_ECO_RESULTS)/eco_drc.rpt
-$(TILE)/final_route.rpt: $(TILE_FINAL_DB) flow/common/report_route.tcl
+$(TILE)/final_route.rpt: $(TILE_FINAL_DB) flow/common/report_route.tcl signoff/pending
 	LAYOUT_DB=$< ROUTE_CONGESTION=$(TILE_FLOW)/reports/asap7/bfc_tile/base/congestion.rpt \
 	ROUTE_DRC=$(TILE_ROUTE_DRC_$(TILE_FINAL_VARIANT)) ANTENNA_REPORT=$(TILE)/final_antennas.rpt \
-	$(PNR_SHELL) flow/common/report_route.tcl > $@
+	ROUTE_PENDING=signoff/pending $(PNR_SHELL) flow/common/report_route.tcl > $@ || echo "exit code $$?" >> $@
 
 $(TILE)/final_scan.rpt: $(TILE_FINAL_DB)
 	LAYOUT_DB=$< $(PNR_SHELL) flow/common/check_scan.tcl > $@

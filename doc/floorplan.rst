@@ -679,7 +679,8 @@ The global router keeps only a small reserve on each layer (0.15 on M2, 0.10
 on M3 to M5, 0.05 on M6 and M7). In ``slice-route-9`` it ended with 656
 tracks of overflow on 650 gcell edges, none short of tracks, and the flow
 lets it finish; the detailed route then closed with no marker, no open net
-and no antenna violation in under five minutes on eight threads. The
-router's deadline (35 minutes) and the step that keeps the database where
-nets are left open stay in the flow, so that a route that does not close
-still reaches the GDS and the sign-off.
+and no antenna violation in under five minutes on eight threads. A route
+that does not close stops the build. The router's deadline (35 minutes)
+ends such a route and fails its stage, the flow's own check fails an open
+net, and the final route report fails a level on any router marker, open net
+or antenna violation. The failed route's database is kept for reading.

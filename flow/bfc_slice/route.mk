@@ -20,8 +20,9 @@ export SLICE_REPAIR_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 # clears, so the flow goes on with its congestion.
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
-# Detailed routing is cut off after ROUTE_MINUTES, should it not close, and
-# the database is written before the flow's check for open nets.
+# The router's deadline ends a detailed route that runs past ROUTE_MINUTES,
+# and the stage then fails. The route takes about three minutes, so the
+# deadline only bounds one that no longer converges.
 export PRE_DETAIL_ROUTE_TCL = $(PNR_ROUTE_DEADLINE)
 export POST_DETAIL_ROUTE_TCL = $(SLICE_DIR)/drt_post.tcl
 # Threshold recovery after the route: SLVT kept to 22% of the cells, below the

@@ -135,16 +135,16 @@ $(SLICE)/cts_%.rpt: $(SLICE_RESULTS)/4_cts.odb flow/common/report_layout.tcl
 # global route, antenna repair, detailed route and fill
 SLICE_ROUTE_SCRIPTS = flow/bfc_slice/route.mk flow/bfc_slice/grt_pre.tcl
 
-# The detailed route closes since runs/slice-route-8. Should it not, it stops
-# at the router's deadline and keeps its database, which the flow's check for
-# open nets would otherwise throw away, and the steps after it go on from
-# there; the open nets and the router's markers then fail in the sign-off.
+# The detailed route closes in about three minutes on eight threads, with no
+# marker and no open net (slice-route-19). One that runs past the router's
+# deadline (ROUTE_MINUTES in route.mk) or leaves a net open fails the stage,
+# and its database stays in 5_2_route.odb for reading.
 route-slice: $(SLICE_RESULTS)/5_route.odb
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_SCRIPTS) flow/bfc_slice/drt_post.tcl \
   flow/bfc_slice/vt_recover.tcl
 	rm -f $(SLICE_RESULTS)/5_2_route.odb
 	$(SLICE_RUN) do-5_1_grt
-	$(SLICE_RUN) do-5_2_route || test -f $(SLICE_RESULTS)/5_2_route.odb
+	$(SLICE_RUN) do-5_2_route
 	$(SLICE_RUN) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO: the last timing and slew repairs on the extracted routed slice (hold at
@@ -195,12 +195,11 @@ SLICE_CORNERS = slow fast
 .PHONY: layout-slice
 layout-slice: $(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.png $(SLICE)/final_route.rpt \
   $(SLICE)/final_scan.rpt
+	@$(call report_verdict,$(SLICE)/final_route.rpt)
 final-slice: layout-slice $(SLICE)/final_slow.rpt $(SLICE)/final_fast.rpt
-# With a route left open, the final report's extraction refuses the layout
-# (RCX-0577) after the final database is written, and the database is kept.
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb flow/bfc_slice/final_pre.tcl
 	rm -f $@
-	$(SLICE_RUN) do-finish || test -f $@
+	$(SLICE_RUN) do-finish
 
 $(SLICE)/final.def: $(SLICE_FINAL_DB)
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(PNR_SHELL) flow/common/write_def.tcl
@@ -229,10 +228,10 @@ $(SLICE)/final_slow.rpt $(SLICE)/final_fast.rpt: $(SLICE)/final_%.rpt: $(SLICE_F
 
 SLICE_ROUTE_DRC_base = $(SLICE_FLOW)/reports/asap7/bfc_slice/base/5_route_drc.rpt
 SLICE_ROUTE_DRC_eco = $(SLICE_ECO_RESULTS)/eco_drc.rpt
-$(SLICE)/final_route.rpt: $(SLICE_FINAL_DB) flow/common/report_route.tcl
+$(SLICE)/final_route.rpt: $(SLICE_FINAL_DB) flow/common/report_route.tcl signoff/pending
 	LAYOUT_DB=$< ROUTE_CONGESTION=$(SLICE_FLOW)/reports/asap7/bfc_slice/base/congestion.rpt \
 	ROUTE_DRC=$(SLICE_ROUTE_DRC_$(SLICE_FINAL_VARIANT)) ANTENNA_REPORT=$(SLICE)/final_antennas.rpt \
-	$(PNR_SHELL) flow/common/report_route.tcl > $@
+	ROUTE_PENDING=signoff/pending $(PNR_SHELL) flow/common/report_route.tcl > $@ || echo "exit code $$?" >> $@
 
 $(SLICE)/final_scan.rpt: $(SLICE_FINAL_DB)
 	LAYOUT_DB=$< $(PNR_SHELL) flow/common/check_scan.tcl > $@
