@@ -1,6 +1,7 @@
 # The router's own deadline for the slice's detailed route
-# Detailed routing of the slice does not converge yet (runs/slice-route-6),
-# so it is cut off after ROUTE_MINUTES and the database is kept as it stands.
+# The route closes in about three minutes (slice-route-19). The deadline
+# bounds one that stops converging. set_deadline ends it after ROUTE_MINUTES,
+# and the run then exits with code 5, which fails the stage.
 if { [info exists ::env(ROUTE_MINUTES)] } {
   set_deadline [expr { [clock seconds] + 60 * $::env(ROUTE_MINUTES) }]
 }
