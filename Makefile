@@ -224,16 +224,31 @@ include scripts/scan.mk
 include scripts/equiv.mk
 include scripts/handoff.mk
 
-# the whole sign-off of the tile and then of the slice, on what make all built,
-# ending with both verdicts; the slice's run takes about two hours and up to
-# 35 GB, and needs the machine to itself
+# The whole sign-off of the tile and then of the slice, on what make all and
+# make handoff built, then the project's own checks, each judged by its exit
+# code. It passes only when both levels end with SIGNOFF PASS and every check
+# passes, so an OPEN level fails it. The slice's run takes about two hours and
+# up to 35 GB, and needs the machine to itself. SIGNOFF_ARGS goes to both
+# runs, for instance --record or -j 8.
+SIGNOFF_ARGS =
+SIGNOFF_CHECKS = check-floorplan check-bumps scan-shift reset-known equiv flat-timing flat-timing-shift \
+  check-ir-slice check-drc-sram check-clock-tree check-targets check-handoff
+SIGNOFF_CHECK_DIR = $(BUILD)/signoff_checks
+
 .PHONY: signoff
-signoff:
-	signoff run signoff/bfc_tile.toml > $(BUILD)/signoff_tile.log 2>&1; \
-	tile=$$?; tail -n 1 $(BUILD)/signoff_tile.log; \
-	signoff run signoff/bfc_slice.toml > $(BUILD)/signoff_slice.log 2>&1; \
-	slice=$$?; tail -n 1 $(BUILD)/signoff_tile.log $(BUILD)/signoff_slice.log; \
-	test $$tile -eq 0 -a $$slice -eq 0
+signoff: all handoff
+	signoff run signoff/bfc_tile.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_tile.log 2>&1; \
+	tail -n 1 $(BUILD)/signoff_tile.log
+	signoff run signoff/bfc_slice.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_slice.log 2>&1; \
+	tail -n 1 $(BUILD)/signoff_slice.log
+	rm -rf $(SIGNOFF_CHECK_DIR)
+	mkdir -p $(SIGNOFF_CHECK_DIR)
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory -k $$check > $(SIGNOFF_CHECK_DIR)/$$check.log 2>&1; \
+	  echo $$? > $(SIGNOFF_CHECK_DIR)/$$check.status; \
+	done
+	python3 scripts/signoff_verdict.py --level bfc_tile $(BUILD)/signoff_tile.log \
+	  --level bfc_slice $(BUILD)/signoff_slice.log --check-dir $(SIGNOFF_CHECK_DIR) $(SIGNOFF_CHECKS)
 
 # continuous integration, the README's test command
 .PHONY: ci

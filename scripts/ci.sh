@@ -66,7 +66,7 @@ miss() {
 }
 
 # model and own checks
-step model python3 -m pytest -q tests/test_model.py tests/test_cases.py
+step model python3 -m pytest -q tests/test_model.py tests/test_cases.py tests/test_signoff_verdict.py
 
 # function at both levels, beside the layout at full size, as far as it goes
 later function-tile signoff run signoff/bfc_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci/bfc_tile
