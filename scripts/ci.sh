@@ -89,9 +89,12 @@ step floorplan-test python3 -m pytest -q tests/test_check_floorplan.py
 # fails there must stand in signoff/pending
 step layout-tile signoff run signoff/bfc_tile.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,electrical,slack,ir --out build/signoff/ci/bfc_tile.layout
 # At the slice, CI judges placement, macros, supplies, electrical and slack
-# (about 18 minutes for the last two on slice-route-18). Its routing and
-# drop checks run in the whole sign-off by hand, and the constraints of the
-# placed slice are judged by the early run above.
+# (about 18 minutes for the last two on slice-route-18), and the drop check
+# runs beside it above. The sign-off's routing check of the slice took 64
+# minutes and up to 18 GB on four cores on slice-route-19, so it is left to
+# the whole sign-off, and the flow step judges each level's route by its
+# final route report instead.
+# The constraints of the placed slice are judged by the early run above.
 step layout-slice signoff run signoff/bfc_slice.toml --only placement,macros,grid,electrical,slack --out build/signoff/ci/bfc_slice.layout
 # The slice's static drop, each tile drawing its current along its pin
 # stripes: it stands in for the sign-off's drop check at the slice, whose
