@@ -49,6 +49,15 @@ TILE_SDC ?= constraints/bfc_tile_flow.sdc
 SLICE_SDC ?= constraints/bfc_slice_flow.sdc
 
 .DELETE_ON_ERROR:
+
+# A check's report ends with its verdict line, which ends in ": pass" when it
+# passes. The rule that writes a report keeps it whatever the verdict, adding
+# the session's exit code when that is not 0, so that a failed report stays
+# for reading while the target that judges it fails on every run.
+report_verdict = status=0; for report in $(1); do \
+  if tail -n 1 $$report | grep -q ': pass$$'; then tail -n 1 $$report; \
+  else echo "$$report:"; tail -n 2 $$report; status=1; fi; done; exit $$status
+
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile final-tile eco-tile synth-slice clean-tile
 all: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile synth-slice views-tile floorplan-slice \
   place-slice layout-slice
@@ -174,6 +183,7 @@ TILE_FINAL_SPEF_ff = $(TILE)/final_fast.spef
 
 final-tile: $(TILE_FINAL_DEF) $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.png $(TILE)/final_slow.rpt \
   $(TILE)/final_fast.rpt $(TILE)/final_route.rpt $(TILE)/final_scan.rpt
+	@$(call report_verdict,$(TILE)/final_route.rpt)
 
 $(TILE_FINAL_DEF): $(TILE_FINAL_DB)
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(PNR_SHELL) flow/common/write_def.tcl
@@ -195,10 +205,10 @@ $(TILE)/final_slow.rpt $(TILE)/final_fast.rpt: $(TILE)/final_%.rpt: $(TILE_FINAL
 
 TILE_ROUTE_DRC_base = $(TILE_FLOW)/reports/asap7/bfc_tile/base/5_route_drc.rpt
 TILE_ROUTE_DRC_eco = $(TILE_ECO_RESULTS)/eco_drc.rpt
-$(TILE)/final_route.rpt: $(TILE_FINAL_DB) flow/common/report_route.tcl
+$(TILE)/final_route.rpt: $(TILE_FINAL_DB) flow/common/report_route.tcl signoff/pending
 	LAYOUT_DB=$< ROUTE_CONGESTION=$(TILE_FLOW)/reports/asap7/bfc_tile/base/congestion.rpt \
 	ROUTE_DRC=$(TILE_ROUTE_DRC_$(TILE_FINAL_VARIANT)) ANTENNA_REPORT=$(TILE)/final_antennas.rpt \
-	$(PNR_SHELL) flow/common/report_route.tcl > $@
+	ROUTE_PENDING=signoff/pending $(PNR_SHELL) flow/common/report_route.tcl > $@ || echo "exit code $$?" >> $@
 
 $(TILE)/final_scan.rpt: $(TILE_FINAL_DB)
 	LAYOUT_DB=$< $(PNR_SHELL) flow/common/check_scan.tcl > $@
@@ -214,16 +224,31 @@ include scripts/scan.mk
 include scripts/equiv.mk
 include scripts/handoff.mk
 
-# the whole sign-off of the tile and then of the slice, on what make all built,
-# ending with both verdicts; the slice's run takes about two hours and up to
-# 35 GB, and needs the machine to itself
+# The whole sign-off of the tile and then of the slice, on what make all and
+# make handoff built, then the project's own checks, each judged by its exit
+# code. It passes only when both levels end with SIGNOFF PASS and every check
+# passes, so an OPEN level fails it. The slice's run takes about two hours and
+# up to 35 GB, and needs the machine to itself. SIGNOFF_ARGS goes to both
+# runs, for instance --record or -j 8.
+SIGNOFF_ARGS =
+SIGNOFF_CHECKS = check-floorplan check-bumps scan-shift reset-known equiv flat-timing flat-timing-shift \
+  check-ir-slice check-drc-sram check-clock-tree check-targets check-handoff
+SIGNOFF_CHECK_DIR = $(BUILD)/signoff_checks
+
 .PHONY: signoff
-signoff:
-	signoff run signoff/bfc_tile.toml > $(BUILD)/signoff_tile.log 2>&1; \
-	tile=$$?; tail -n 1 $(BUILD)/signoff_tile.log; \
-	signoff run signoff/bfc_slice.toml > $(BUILD)/signoff_slice.log 2>&1; \
-	slice=$$?; tail -n 1 $(BUILD)/signoff_tile.log $(BUILD)/signoff_slice.log; \
-	test $$tile -eq 0 -a $$slice -eq 0
+signoff: all handoff
+	signoff run signoff/bfc_tile.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_tile.log 2>&1; \
+	tail -n 1 $(BUILD)/signoff_tile.log
+	signoff run signoff/bfc_slice.toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_slice.log 2>&1; \
+	tail -n 1 $(BUILD)/signoff_slice.log
+	rm -rf $(SIGNOFF_CHECK_DIR)
+	mkdir -p $(SIGNOFF_CHECK_DIR)
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory -k $$check > $(SIGNOFF_CHECK_DIR)/$$check.log 2>&1; \
+	  echo $$? > $(SIGNOFF_CHECK_DIR)/$$check.status; \
+	done
+	python3 scripts/signoff_verdict.py --level bfc_tile $(BUILD)/signoff_tile.log \
+	  --level bfc_slice $(BUILD)/signoff_slice.log --check-dir $(SIGNOFF_CHECK_DIR) $(SIGNOFF_CHECKS)
 
 # continuous integration, the README's test command
 .PHONY: ci
