@@ -28,7 +28,7 @@ export SPREAD_BIN_SHARE = 0.35
 export SPREAD_PADDING = 4
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 # The router's deadline ends a detailed route that runs past ROUTE_MINUTES,
-# and the stage then fails. The route takes about three minutes, so the
+# and the stage then fails. The route takes about five minutes, so the
 # deadline only bounds one that no longer converges.
 export PRE_DETAIL_ROUTE_TCL = $(PNR_ROUTE_DEADLINE)
 export POST_DETAIL_ROUTE_TCL = $(SLICE_DIR)/drt_post.tcl

@@ -135,8 +135,8 @@ $(SLICE)/cts_%.rpt: $(SLICE_RESULTS)/4_cts.odb flow/common/report_layout.tcl
 # global route, antenna repair, detailed route and fill
 SLICE_ROUTE_SCRIPTS = flow/bfc_slice/route.mk flow/bfc_slice/grt_pre.tcl flow/bfc_slice/grt_post.tcl
 
-# The detailed route closes in about three minutes on eight threads, with no
-# marker and no open net (slice-route-19). One that runs past the router's
+# The detailed route closes in about five minutes on eight threads, with no
+# marker and no open net (slice-route-26). One that runs past the router's
 # deadline (ROUTE_MINUTES in route.mk) or leaves a net open fails the stage,
 # and its database stays in 5_2_route.odb for reading.
 route-slice: $(SLICE_RESULTS)/5_route.odb
