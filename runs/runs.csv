@@ -65,3 +65,7 @@ slice-route-18,2026-12-25,cef7667,bfc_slice,eco,7.9,0.0,33.7,13,0,190697,148043
 slice-route-19,2026-12-25,cb02547,bfc_slice,eco,3.2,0.0,39.2,27,0,191543,158141
 slice-cts-21,2026-12-26,be98a78+,bfc_slice,cts,-94.5,-332.4,6.0,,,,
 slice-cts-22,2026-12-26,be98a78+,bfc_slice,cts,,,,,,,
+slice-route-23,2026-12-26,45a7894,bfc_slice,route,,,,76,1248,,
+slice-route-24,2026-12-26,45a7894+,bfc_slice,route,,,,,714,,
+slice-route-25,2026-12-27,6d97b68+,bfc_slice,eco,-11.0,-904.2,6.1,62,0,189590,141565
+slice-route-26,2026-12-27,22de15f,bfc_slice,eco,2.8,0.0,9.6,34,0,189844,137209
