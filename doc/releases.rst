@@ -2,6 +2,32 @@
 Releases
 ========
 
+After release 1.0
+=================
+
+These changes are on the main line and not yet in a release.
+
+* The register block ends a table command four ``clk_fabric`` edges after
+  it sees ``ack`` low, and raises ``req`` again when it sees the core in
+  reset or clearing from the fall of ``req`` to that end, so that a core
+  reset during a command no longer loses it (commit ``45a7894``). The
+  completion bound is now 60 ``clk_core`` cycles plus ten ``clk_fabric``
+  cycles.
+* The fabric reset's minimum is 6 ``clk_fabric`` cycles plus 3 ``clk_core``
+  cycles (14.02 ns at the rated clocks), and the clocks may run in any ratio.
+* The interface and the specification give the order of AHB-Lite transfers,
+  when ``TABLE_RDATA`` loads, and the edges at which ``temp_alarm``, the first
+  reading, core_up, clear_done and ``key_ready`` follow their resets.
+* The bench has the test ``command_core_reset``, and ``make check-settle``
+  checks the same rule inside the slice.
+* ``make flat-timing``, ``make flat-timing-shift`` and the final route
+  reports give a verdict and fail on a miss, and ``make signoff`` builds what
+  it signs off, runs the project's own checks and fails unless both levels
+  give SIGNOFF PASS.
+* The slice is laid out afresh (``runs/slice-route-26.rst``) at a placement
+  density of 0.32, with crowded bins spread after the global route. The tile
+  is unchanged.
+
 Release 1.0
 ===========
 
