@@ -576,7 +576,12 @@ Placement
 ---------
 
 Global placement runs timing-driven and routability-driven at a density of
-0.40, and a setup repair follows before legalization. The slice's repairs
+0.32, and a setup repair follows before legalization. After the global
+route's repairs, each cell of a 20 um bin whose cells fill more than 35% of
+it gets 4 sites of padding on each side and is placed again
+(``flow/bfc_slice/grt_post.tcl``). At 0.40 the repairs had packed up to 60%
+of a bin under tile 5's pin field and the detailed route no longer closed
+(``runs/slice-route-26.rst``). The slice's repairs
 may take SLVT cells, which the specification allows on up to a quarter of
 the cells (21.4% of the routed cells in ``slice-route-13``); synthesis and
 the tile keep to RVT and LVT. The router's settings for the slice turn off
