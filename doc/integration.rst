@@ -4,10 +4,12 @@ Integration
 
 What chip integration needs to place four slices and connect them. The ports
 and their behaviour are in :doc:`interface`, the reasons behind the floorplan
-in :doc:`floorplan` and the constraints in :doc:`constraints`. Figures come
-from the layout ``slice-route-19`` (``runs/slice-route-19.rst``), whose whole
-sign-off is ``signoff-slice-10``, and the tile ``tile-route-15``; each names
-its run. ``make handoff`` builds the hand-off views from that layout into
+in :doc:`floorplan` and the constraints in :doc:`constraints`. ``make
+handoff`` builds the hand-off views from the layout ``slice-route-26``
+(``runs/slice-route-26.rst``), whose whole sign-off is ``signoff-slice-11``,
+with the tile ``tile-route-15``. Each figure names its run, and figures
+that name ``slice-route-19`` come from the layout before the register
+block's mend, which the same floorplan and bumps built. It builds them into
 ``build/handoff/`` (see "Hand-off views" below), and ``make check-handoff``
 reads them back against each other.
 
@@ -43,15 +45,15 @@ every other port      north edge, x 421.092 to   M3, M5 and M7 in turn, in the o
 Clocks
 ======
 
-At the slow corner, on the flow's extraction of ``slice-route-19``:
+At the slow corner, on the flow's extraction of ``slice-route-26``:
 
 ============== ======================================== =====================
 Clock          Arrival at the slice's own registers     Spread at registers
                (from the clock pin)                     on ports and tiles
 ============== ======================================== =====================
-``clk_core``   566.6 ps mean                            24.0 ps from the mean
-                                                        of 573.9 ps
-``clk_fabric`` 206.5 ps mean                            3.1 ps from the mean
+``clk_core``   570.6 ps mean                            21.6 ps from the mean
+                                                        of 572.0 ps
+``clk_fabric`` 197.4 ps mean at the boundary registers  2.4 ps from the mean
 ============== ======================================== =====================
 
 Every port budget counts from that mean arrival. The chip's tree must bring
