@@ -65,3 +65,22 @@ Own checks on this layout
 
 The whole sign-off and the rest of the project's checks are in
 ``signoff-slice-11`` below.
+
+signoff-slice-11
+================
+
+``make signoff SIGNOFF_ARGS=--record`` at commit ``8d7f101``, alone on the
+machine: ``signoff-tile-7`` SIGNOFF PASS (28 checks), then ``signoff-slice-11``
+(3 h 6 min, ``signoff/reports/bfc_slice.txt``) SIGNOFF OPEN, 27 checks
+passing and only the two tool items of ``signoff/pending`` open: drc (the
+same 1,380 markers of M4.W.3 inside the tiles' SRAMs) and ir (VDD 2.748%,
+VSS 2.563% at the tiles' nodes). Setup +1.1 ps (slow), hold +7.9 ps (fast),
+port skew 13.7 ps, clock slew 50.7 ps, 433.4 mW at the workload.
+
+Of the project's checks that ``make signoff`` then ran, all pass but ``make
+check-clock-tree``: the tree builder's branch point lies 2.1 um east of the
+central channel and the trunk's second buffer 0.3 um north of its first
+(``signoff/reports/bfc_slice_clock_tree.txt``). ``make check-ir-slice`` reads
+VDD 1.33% and VSS 1.40%, and every target check passes
+(``signoff/reports/bfc_slice_targets.txt``). ``make signoff`` therefore
+exits 2.
