@@ -77,7 +77,10 @@ feeds its own two-flop synchronizer in the slice. The chip must hold
 ``rst_core_n`` low for at least 8 ``clk_core`` cycles (5.4 ns) and
 ``rst_fabric_n`` for at least 6 ``clk_fabric`` cycles plus 3 ``clk_core``
 cycles (14.02 ns at the rated clocks), with the clocks running. The clocks may
-run in any ratio, and the two resets may come in any order. After a core reset ``key_ready``
+run in any ratio in which the ``clk_fabric`` period is at most 130 ``clk_core``
+periods (87.36 ns at the rated ``clk_core``), because a slower ``clk_fabric``
+can miss a core reset and lose a table command. The two resets may come in any
+order. After a core reset ``key_ready``
 stays low for about 260 ``clk_core`` cycles while the banks clear their
 SRAMs. The specification says what each reset does alone.
 

@@ -14,7 +14,10 @@ These changes are on the main line and not yet in a release.
   completion bound is now 60 ``clk_core`` cycles plus ten ``clk_fabric``
   cycles.
 * The fabric reset's minimum is 6 ``clk_fabric`` cycles plus 3 ``clk_core``
-  cycles (14.02 ns at the rated clocks), and the clocks may run in any ratio.
+  cycles (14.02 ns at the rated clocks), and the clocks may run in any ratio
+  in which the ``clk_fabric`` period is at most 130 ``clk_core`` periods
+  (87.36 ns at the rated ``clk_core``), so that the fabric side sees every
+  core reset.
 * The interface and the specification give the order of AHB-Lite transfers,
   when ``TABLE_RDATA`` loads, and the edges at which ``temp_alarm``, the first
   reading, core_up, clear_done and ``key_ready`` follow their resets.

@@ -61,9 +61,24 @@ Clock          Period   Domain                                          Reset
                         interface, sensor and alarm
 ============== ======== ============================================== ==============
 
-The two clocks are asynchronous and may run in any ratio up to their rated
-frequencies. Only the command handshake, its data and two status bits cross
-between them (see `Register block and table access`_).
+The two clocks are asynchronous. Each may run at any frequency up to its rated
+one, in any ratio in which the ``clk_fabric`` period is at most 130
+``clk_core`` periods (87.36 ns at the rated ``clk_core``). Only the command
+handshake, its data and two status bits cross between them (see `Register
+block and table access`_).
+
+The limit comes from the way the fabric side learns of a core reset, which is
+only through core_up and clear_done. clear_done falls three ``clk_core`` edges
+after the first edge at which the core's reset synchronizer samples the pin
+low, and rises 262 edges after the last, once the banks have cleared their 256
+rows. A pulse of the minimum length is sampled low at 7 edges or more (one
+edge of uncertainty in 8 cycles), so clear_done stays low for at least 265
+``clk_core`` cycles. The fabric's synchronizer is sure to see that low time
+only if it holds two ``clk_fabric`` edges, one of them allowed to be
+uncertain. That gives 132 ``clk_core`` periods, and 130 leaves margin for the
+synchronizer's setup and hold window and for jitter. A slower ``clk_fabric``
+can miss a core reset altogether, and a table command that had to run again is
+then lost.
 
 Both reset pins are active low and asynchronous to everything. Each passes
 through a plain two-flop synchronizer in its own domain, so the internal reset
@@ -122,14 +137,14 @@ finished its clear. A key accepted before ``key_ready`` falls either returns its
 correct result in order, if that result reaches the output register before the
 reset does, or is discarded. After the output register has been reset no
 ``res_valid`` is driven until the result of the first key accepted after the
-reset. The table contents are lost. A table
-command that the fabric side has issued and whose end it has not yet reached
-is executed again once the clear has finished, as issued, and then completes.
-A command ends four ``clk_fabric`` edges after the fabric sees ``ack`` low
-(see `Register block and table access`_), so every command whose ``ack`` the
-fabric had not seen low when the reset reached the core (the third
-``clk_core`` edge after ``rst_core_n`` falls) is executed again, and so is one
-that a reset reaches up to about two ``clk_fabric`` cycles later. In terms of
+reset. The table contents are lost. A table command that the fabric side has
+issued and whose end it has not yet reached when it sees core_up or clear_done
+low is executed again once the clear has finished, as issued, and then
+completes. A command ends four ``clk_fabric`` edges after the fabric sees
+``ack`` low (see `Register block and table access`_), so this takes in every
+command whose ``ack`` the fabric had not seen low when the reset reached the
+core (the third ``clk_core`` edge after ``rst_core_n`` falls), and one that a
+reset reaches up to about two ``clk_fabric`` cycles later. In terms of
 ``STATUS``, a command for which a read shows core_up or clear_done at 0 while
 ``cmd_busy`` is 1 is executed after the clear, and ``cmd_busy`` clears only
 after that. Once ``cmd_busy`` reads 0 the command has ended, and a later core
