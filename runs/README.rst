@@ -85,8 +85,8 @@ Record                              What it decided
                                     the routed slice with the tiles' clock
                                     pins balanced, threshold recovery that
                                     spares the clock tree
-:doc:`slice-route-19`               the layout that the slice's figures come
-                                    from, and its whole sign-off
+:doc:`slice-route-19`               the layout before the register block's
+                                    mend, and its whole sign-off
                                     ``signoff-slice-10``
 :doc:`slice-ir-20`                  where the sign-off's drop at the slice
                                     comes from; the drop row a tool item, and
@@ -99,6 +99,14 @@ Record                              What it decided
 :doc:`slice-cts-21`                 the builder's clock tree against the
                                     plan; scripted trunks tried and not kept
                                     (``slice-cts-22``)
+:doc:`slice-route-26`               the layout that the slice's figures come
+                                    from: the mended netlist at placement
+                                    density 0.32, crowded bins spread after
+                                    the global route, and its whole sign-off
+                                    ``signoff-slice-11``
+:doc:`fresh-clone-3`                ``make all`` and ``make handoff`` from a
+                                    fresh clone of that layout: the same
+                                    netlists, DEF, SPEF, views and geometry
 =================================== ===========================================
 
 ``slice-synth-1`` is the first synthesis of the slice with the tiles and the
