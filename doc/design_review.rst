@@ -76,10 +76,10 @@ First review
        530 um.
      - placed timing of the slice at the slow corner: since
        ``slice-route-13`` the broadcast stage meets it; on the 2:1 outline
-       the whole sign-off ``signoff-slice-10`` of ``slice-route-19`` passes
-       its slack check in both modes at every corner (setup +4.4 ps at the
-       slow corner, hold +9.0 ps at the fast one), and flat timing with each
-       tile's own parasitics meets too (``runs/slice-route-19``)
+       the whole sign-off ``signoff-slice-11`` of ``slice-route-26`` passes
+       its slack check in both modes at every corner (setup +1.1 ps at the
+       slow corner, hold +7.9 ps at the fast one), and flat timing with each
+       tile's own parasitics meets too (``runs/slice-route-26``)
    * - DR-8
      - medium
      - A 48 um keep-out within 20 um of the die centre always covers the
@@ -87,10 +87,11 @@ First review
      - Sensor about 16 um south of the centre, with the allocator and the clock
        branch point just north of the keep-out.
      - ``make check-floorplan`` and ``make check-targets`` on
-       ``slice-route-19``: sensor 16.0 um from the die centre, no cell in the
+       ``slice-route-26``: sensor 16.0 um from the die centre, no cell in the
        halo, no other net below M7 in the keep-out; ``make check-clock-tree``
-       on ``slice-route-19``: the clock's branch point 0.2 um north of the
-       keep-out, over it in x
+       on ``slice-route-26``: the clock's branch point 0.2 um north of the
+       keep-out, over it in x (the same check fails on the trunk, whose
+       branch point lies 2.1 um east of the central channel)
    * - DR-9
      - low
      - 5,300 + 7,725 um2 at 63% needs 20,675 um2, and 200 x 100 um gives 65%.

@@ -493,7 +493,7 @@ measure the slice's own cells.
 
 With each tile at its own run's power, the sign-off's drop check reads 3.07%
 on VDD and 2.94% on VSS (``signoff-slice-9``), and with the bump pads covered
-(below) 2.75% and 2.57% on ``slice-route-19`` (``signoff-slice-10``), each at
+(below) 2.75% and 2.56% on ``slice-route-26`` (``signoff-slice-11``), each at
 a tile's own node. It gives a hardened block's current to one node of its own, joined to the
 middle of each of the block's supply pin shapes; the tile's pins are 18
 stripes a net across its whole width, so the tile's 74 mA leaves the slice's
@@ -505,9 +505,9 @@ M9 without any resistance 1.59%. With the tile's stripes in pieces of the M7
 strap pitch, the same layout read 0.51%. This is a ``tool:`` item of
 ``signoff/pending``; ``make check-ir-slice`` (``flow/bfc_slice/ir_tiles.tcl``)
 stands in for it with the stripes in pieces and the slice's cells at their
-default activity, and on ``slice-route-19`` reads 1.32% on VDD and 1.37% on
-VSS, each at a slice cell in the spine; with the stripes whole it reads
-2.72% and 2.54% at the tiles and fails.
+default activity, and on ``slice-route-26`` reads 1.33% on VDD and 1.40% on
+VSS, each at a slice cell in the spine; with the stripes whole
+(``SLICE_IR_PIECE=0``) it reads 2.76% and 2.58% at the tiles and fails.
 
 Bumps stand on a square grid of 50, half a pitch in from the die edges, with
 VDD and VSS alternating like a chess board (68 VDD and 67 VSS on the 2:1
@@ -633,52 +633,62 @@ Clock tree and routing
 
 The tree is built by the flow's tree builder from super-low-threshold
 (SLVT) buffers with a skew bound of 20 ps, and the tiles' clock pins take the insertion delay of
-their views, so each tile pin is driven early by that much. The trunk from
-the north pin down the central channel and the branch point north of the
-sensor are what the builder chose, not drawn by hand. The repair after the
+their views, so each tile pin is driven early by that much. The plan puts
+the trunk down the central channel from the north pin and the branch point
+just north of the sensor; the builder places the trunk's buffers itself, and
+no script of ours draws them. The repair after the
 tree reads the constraints again, so the port budgets count from the built
 tree. The slice's ECO then brings each tile's clock pin to the mean arrival
 at the slice's registers less the tile's own insertion delay at its
 boundary registers, with one buffer a pin (``flow/bfc_slice/eco.tcl``).
 
 ``make check-clock-tree`` walks the routed tree from the clock port by
-connection and holds it to this plan. On ``slice-route-19``
+connection and holds it to this plan. On ``slice-route-26``
 (``signoff/reports/bfc_slice_clock_tree.txt``, slow corner, extracted
-wires):
+wires) it fails on the trunk:
 
 =================================== ==========================================
-Item                                ``slice-route-19``
+Item                                ``slice-route-26``
 =================================== ==========================================
-trunk                               three buffers in the central channel
-                                    (x 421.09 to 432.43), north to south
-branch point                        (421.8, 222.6), 0.2 um north of the
+trunk                               **fails**: three buffers from the port;
+                                    the first two in the central channel
+                                    (x 421.09 to 432.43), the second 0.3 um
+                                    north of the first; the third, the branch
+                                    point, at x 434.5, 2.1 um east of the
+                                    channel
+branch point                        (434.5, 222.6), 0.2 um north of the
                                     keep-out (checked: over it in x, at most
-                                    20 um north); clock at 110.5 to 124.7 ps
-branches                            west: 10,260 registers and tiles 0, 1, 4,
-                                    5; east: 8,791 registers and tiles 2, 3,
-                                    6, 7; mean arrivals 571.9 and 570.4 ps,
-                                    1.6 ps apart (checked: at most 20)
-insertion delay                     slice registers 547.8 to 596.1 ps, mean
-                                    571.2 ps; tile pins 313.3 to 322.4 ps
-worst setup paths between two       130 of the worst 200 share only the trunk
-clocked ends                        (14.2 ps of pessimism removed), the worst
-                                    of them +6.9 ps; the rest share more
+                                    20 um north); clock at 117.3 to 132.1 ps
+branches                            west: 5,730 registers and tiles 0, 1, 4,
+                                    5; east: 13,321 registers and tiles 2, 3,
+                                    6, 7; mean arrivals 570.8 and 570.4 ps,
+                                    0.4 ps apart (checked: at most 20)
+insertion delay                     slice registers 549.4 to 591.7 ps, mean
+                                    570.6 ps; tile pins 311.5 to 317.1 ps
+worst setup paths between two       95 of the worst 200 share only the trunk
+clocked ends                        (14.8 ps of pessimism removed), the worst
+                                    of them +9.3 ps; the rest share more, and
+                                    the worst of all (+2.8 ps) shares the
+                                    tree down to ``clkbuf_4_0_0_clk_core``
 =================================== ==========================================
 
 .. figure:: images/slice_clock_tree.svg
-   :alt: clk_core tree of slice-route-19 over the outline
+   :alt: clk_core tree of slice-route-26 over the outline
 
-   The ``clk_core`` tree of ``slice-route-19``, drawn by the check: the
+   The ``clk_core`` tree of ``slice-route-26``, drawn by the check: the
    trunk and branch point in red, the branches in blue (wider the more
    registers lie below), the tiles' clock pins in green.
 
-The plan's trunk is thus the builder's own. Two scripted forms were tried
-on the same placement (``runs/slice-cts-21.rst``): two trunk buffers placed
-by query ahead of the builder, which then built its own levels again below
-them (about 36 ps more insertion delay, setup 19 ps worse after the tree's
-repair), and the builder limited to the branch point's net and the clock
-gates' nets, which left the gates' trees unbalanced against each other.
-Neither was kept.
+On the layout before the register block's mend (``slice-route-19``) the same
+check passed, with all three trunk buffers in the channel and the branches
+1.6 ps apart. Two scripted forms of the trunk were tried on that placement
+(``runs/slice-cts-21.rst``): two trunk buffers placed by query ahead of the
+builder, which then built its own levels again below them (about 36 ps more
+insertion delay, setup 19 ps worse after the tree's repair), and the builder
+limited to the branch point's net and the clock gates' nets, which left the
+gates' trees unbalanced against each other. Neither was kept. Bringing the
+branch point of ``slice-route-26`` into the channel needs an ECO of the tree
+and another whole sign-off, which have not been made.
 
 The global router keeps only a small reserve on each layer (0.15 on M2, 0.10
 on M3 to M5, 0.05 on M6 and M7). In ``slice-route-9`` it ended with 656

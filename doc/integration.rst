@@ -5,13 +5,11 @@ Integration
 What chip integration needs to place four slices and connect them. The ports
 and their behaviour are in :doc:`interface`, the reasons behind the floorplan
 in :doc:`floorplan` and the constraints in :doc:`constraints`. ``make
-handoff`` builds the hand-off views from the layout ``slice-route-26``
-(``runs/slice-route-26.rst``), whose whole sign-off is ``signoff-slice-11``,
-with the tile ``tile-route-15``. Each figure names its run, and figures
-that name ``slice-route-19`` come from the layout before the register
-block's mend, which the same floorplan and bumps built. It builds them into
-``build/handoff/`` (see "Hand-off views" below), and ``make check-handoff``
-reads them back against each other.
+handoff`` builds the hand-off views into ``build/handoff/`` (see "Hand-off
+views" below) from the layout ``slice-route-26`` (``runs/slice-route-26.rst``),
+whose whole sign-off is ``signoff-slice-11``, with the tile
+``tile-route-15``, and ``make check-handoff`` reads them back against each
+other. Each figure names its run.
 
 Outline and pins
 ================
@@ -101,8 +99,8 @@ shift         1, 1            both held high for the whole shift; every
 The slice has 18 scan chains, ``scan_in[17:0]`` to ``scan_out[17:0]``. Chain
 ``2t + c`` (``t`` = 0 to 7, ``c`` = 0 or 1) runs through chain ``c`` of tile
 ``t`` and on through a share of the slice's core registers; chains 16 and 17
-hold the fabric's registers. The chains run 125 to 1,191 flops long
-(``make check-floorplan`` on ``slice-route-19``). The kit's scan flop has
+hold the fabric's registers. The chains run 127 to 1,191 flops long
+(``make check-floorplan`` on ``slice-route-26``). The kit's scan flop has
 only an inverted output, so the data changes polarity at every flop along a
 chain; ``make scan-shift`` shifts a pattern through each chain in simulation
 of the routed netlist and gives the expected output.
@@ -124,11 +122,11 @@ The 3% of static drop that the cells may see on VDD and VSS is split between
 the levels: at most 1% inside a tile, from its supply pins, and at most 2% in
 the slice's grid, from the bumps. Both are measured from the bumps, so the
 chip's package and bumps must hold the supply at each bump at its nominal
-0.7 V. VDDS may drop 2% from its bump to the sensor. On ``slice-route-19``
-the slice's drop check that stands in for the sign-off's reads 1.32% on VDD
-and 1.37% on VSS (``make check-ir-slice``), and the sign-off 0.82% on VDDS
-(``signoff-slice-10``). The sign-off's own figure for VDD and VSS, 2.75% and
-2.57%, comes from the way it takes a tile's current and stays open as a tool
+0.7 V. VDDS may drop 2% from its bump to the sensor. On ``slice-route-26``
+the slice's drop check that stands in for the sign-off's reads 1.33% on VDD
+and 1.40% on VSS (``make check-ir-slice``), and the sign-off 0.82% on VDDS
+(``signoff-slice-11``). The sign-off's own figure for VDD and VSS, 2.75% and
+2.56%, comes from the way it takes a tile's current and stays open as a tool
 item (``signoff/pending``, :doc:`floorplan`). By the budgets the chip takes
 none of the 3%: it must hold each bump at 0.7 V. As measured, the worst of
 the slice (1.37%) and of the tile (0.84%) add to 2.21%, so about 0.8% is left
@@ -155,9 +153,9 @@ Power
 =====
 
 At the sign-off's workload (the bench's ``workload`` run, typical corner)
-the slice draws 434.8 mW (``signoff-slice-10``): 417.4 mW in the eight tiles
-(each at its own run's 51.9 mW, most of it in its SRAMs) and the sensor, and
-17.4 mW in the slice's own cells. VDDS carries the sensor's 3 mA.
+the slice draws 433.4 mW (``signoff-slice-11``): 416.5 mW in the eight tiles
+(each at its own run's 51.8 mW, most of it in its SRAMs) and the sensor, and
+16.9 mW in the slice's own cells. VDDS carries the sensor's 3 mA.
 
 Tile budgets
 ============
@@ -176,7 +174,7 @@ Hand-off views
 ``make handoff`` writes these into ``build/handoff/`` from the final layout;
 ``make check-handoff`` then holds the LEF's pins, each Liberty file's pins
 and the netlist's ports to each other, each SPEF's nets to the netlist, and
-the supply pins to M9. On ``slice-route-19`` every item passes (2,716
+the supply pins to M9. On ``slice-route-26`` every item passes (2,716
 signal pins; VDD 151, VSS 150 and VDDS 2 rectangles on M9).
 
 =============================== =====================================================================

@@ -648,12 +648,12 @@ counted at 4 mW (256x128) and 2 mW (256x64), read every cycle.
 As signed off, the slice's bumps stand on a 50 um grid, VDD and VSS
 alternating (68 and 67), each with a 16 um pad over the M9 straps of its net,
 and the VDDS bump over the sensor. The tile drops 0.84% on VDD and 0.57% on
-VSS (``signoff-tile-6``). At the slice, the drop check that stands in for the
-sign-off's reads 1.32% on VDD and 1.37% on VSS (``make check-ir-slice`` on
-``slice-route-19``), and the sign-off 0.82% on VDDS (``signoff-slice-10``);
-the sign-off's own VDD and VSS figures (2.75% and 2.57%) come from the way it
+VSS (``signoff-tile-7``). At the slice, the drop check that stands in for the
+sign-off's reads 1.33% on VDD and 1.40% on VSS (``make check-ir-slice`` on
+``slice-route-26``), and the sign-off 0.82% on VDDS (``signoff-slice-11``);
+the sign-off's own VDD and VSS figures (2.75% and 2.56%) come from the way it
 takes a tile's current and stay open as a tool item (:doc:`floorplan`,
-"Power grid of the slice"). The slice draws 434.8 mW at the workload.
+"Power grid of the slice"). The slice draws 433.4 mW at the workload.
 
 Clocks
 ======
@@ -668,17 +668,18 @@ registers at both ends of the slice are clocked within 30 ps of the mean.
 ``clk_fabric`` has a small tree for the register block, the sensor interface
 and the sensor.
 
-As signed off (``slice-route-19``, ``signoff-slice-10``), the flow's tree
+As signed off (``slice-route-26``, ``signoff-slice-11``), the flow's tree
 builder builds both trees from the pins, and the slice's ECO drives each
 tile's clock pin early by the tile's insertion delay at its boundary
 registers (256.0 ps, ``tile-route-15``), with one buffer a pin
 (``flow/bfc_slice/eco.tcl``). The trunk and branch point are the builder's,
-not drawn by a script of the project: ``make check-clock-tree`` finds the
-trunk's three buffers in the central channel and the branch point 0.2 um
-north of the keep-out, with the two branches along the spine balanced to
-1.6 ps, and both scripted trunks that were tried came out worse
-(``runs/slice-cts-21.rst``). ``clk_core`` reaches the slice's
-registers at a mean of 566.6 ps at the slow corner, the registers at the
-ports and on both sides of the tile boundaries lie within 24.0 ps of their
-mean, and the port skew is at most 19.9 ps against the sign-off's 33.6 ps.
-``clk_fabric`` reaches its registers at 206.5 ps, within 3.1 ps.
+not drawn by a script of the project. ``make check-clock-tree`` finds the
+branch point 0.2 um north of the keep-out and the two branches along the
+spine balanced to 0.4 ps, but it fails on the trunk: its first two buffers
+lie in the central channel, and the third, the branch point, 2.1 um east of
+it (:doc:`floorplan`, "Clock tree and routing"). ``clk_core`` reaches the
+registers of the slice and its tiles at a mean of 565.2 ps at the slow corner
+(``make check-targets``), the registers at
+the ports and on both sides of the tile boundaries lie within 21.6 ps of
+their mean, and the port skew is at most 13.7 ps against the sign-off's
+33.6 ps. ``clk_fabric`` reaches its registers at 194.1 to 199.8 ps.
